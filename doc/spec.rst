@@ -1,0 +1,359 @@
+Engine specification
+====================
+
+``siov_engine`` is the Scalable IOV interface engine of a 400GbE NIC. It sits
+between the PCIe transaction layer and the NIC's queue scheduler, DMA engines
+and descriptor logic. Up to 512 assignable device interfaces and 512 queues
+share one physical function. The engine
+
+- combines doorbell writes and passes them to the queue scheduler,
+- routes 64-byte shared-queue enqueues to their device interface by PASID,
+- tags the requests of two DMA ports with the PASID of the queue's interface,
+- turns completion events into MSI writes,
+- and gives software access to all of its tables through a register port.
+
+What is seen at the ports and registers, with every field and every rule that
+a testbench needs, is in the interface specification. This document describes
+the design that meets it, its floorplan and clocking, and how the main sizes
+and margins were derived.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, with 5% OCV and the long-life
+       grade
+   * - Register clock ``reg_clk``
+     - 200 MHz (5.0 ns), asynchronous to ``clk``
+   * - Scan shift
+     - 100 MHz on both clocks
+   * - Uncertainty
+     - Setup 33 ps on ``clk`` and 150 ps on ``reg_clk``, hold 8 ps at SS and FF
+   * - Port budgets
+     - West PCIe ports 50% of the period, east ports 40%, register port 45%
+   * - Clock tree
+     - Skew 80 ps, insertion delay 350 ps, trunks on M6 and M7
+   * - Throughput
+     - One posted write and one request on each DMA port in every cycle
+   * - Enqueue latency
+     - 6 cycles or fewer from input port to output port
+   * - Threshold voltage
+     - SLVT at most 25% of cells
+   * - Outline
+     - Rectangle, 1.25:1 height to width, 52% starting utilization
+   * - Layers
+     - Signals on M1 to M7, M8 and M9 for power
+   * - Static IR drop
+     - 2.5% on each rail
+
+The long-life grade is applied at build time from the installed kit. Every
+delay of the SS Liberty, macro views included, is 4% longer to allow for
+aging. Data nets are held to 100 ps of transition and clock nets to 50 ps.
+Clock nets from the root to the last buffer level before the flops are
+routed on M6 and M7 only.
+
+Throughput. The NIC handles 595 Mpps of minimum-size packets at about 1.5
+translations each, which is 893 million translations a second. One
+translation a cycle at 900 MHz covers that with 0.8% to spare, so the engine
+must never lose a cycle on its ingress or DMA ports in steady traffic.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Memories
+   * - Ingress decoder
+     - ``siov_ingress``
+     -
+   * - PASID lookup
+     - ``siov_lookup``
+     - 4 x ``fakeram7_256x32``, one way each
+   * - Enqueue path and east FIFO
+     - ``siov_enq_fifo``
+     -
+   * - Queue state, doorbell half
+     - ``siov_qstate_db``
+     - 2 x ``fakeregfile_128x64``
+   * - Doorbell combiner
+     - ``siov_combiner``
+     -
+   * - DMA tagging, both ports
+     - ``siov_dma_tag``
+     - 2 x ``fakeram_256x64``, one copy for each port
+   * - Queue state, completion half
+     - ``siov_qstate_cpl``
+     - 2 x ``fakeregfile_128x64``
+   * - Interrupt generator and lane 2
+     - ``siov_irq``
+     - 4 x ``fakeram_256x128``
+   * - Register port front end
+     - ``siov_reg_front``
+     -
+   * - Register access engine
+     - ``siov_reg_engine``
+     -
+   * - Initialization sequencer
+     - ``siov_init``
+     -
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``siov_sram_256x32``, ``siov_sram_256x64``, ``siov_sram_256x128``,
+``siov_regfile_128x64``, ``siov_clock_gate``, ``siov_sync_bit`` and
+``siov_reset_sync``.
+
+Ingress and enqueue path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from the edge that accepts a beat (edge 0), which captures
+it in the port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Enqueue
+     - Doorbell
+   * - 0
+     - Port register
+     - Port register
+   * - 1
+     - Classified; hashed set address latched by the four lookup SRAMs
+     - Classified; queue-state row latched by its register file
+   * - 2
+     - Way compare and select registered
+     - Checks registered, tail written
+   * - 3
+     - Beat written into the east FIFO
+     - Match, merge or allocate in the combiner
+   * - 4
+     - FIFO head register drives ``enq_*``
+     - Earliest issue into the doorbell output register
+
+The 704-bit beat is carried in two pipeline registers beside the lookup banks
+and written into the FIFO on edge 3. The FIFO holds six entries, and its head
+is the output register, so an enqueue reaches the port five edges after it
+was accepted. The limit is six.
+
+``pcie_wr_ready`` is registered, so the engine lowers it early enough for
+every beat already in flight to find room. The east FIFO and the combiner
+each count the entries that they have promised, and ready falls when a
+further beat could not be placed. An enqueue beat never waits for a doorbell
+or the reverse while both have room.
+
+Queue state
+~~~~~~~~~~~
+
+The state of each queue is split by stream, so doorbells and completions
+never compete for a register-file port. Each half is 32 bits a queue, two
+queues a 64-bit row, in two register files: the file is ``queue[0]``, the row
+is ``queue[8:2]`` and the half of the row is ``queue[1]``. A write goes
+through ``wmask_in`` to its half alone, so it needs no read of the other
+queue.
+
+A register file reads on one edge and writes on a later one. Every stage that
+holds a write not yet in the file is compared with the queue being read, and
+the newest match replaces the file's data. Back-to-back doorbells or
+completions to one queue therefore see each other's results.
+
+Doorbell combiner
+~~~~~~~~~~~~~~~~~
+
+The combiner is a circular buffer of ``COMBINER_ENTRIES`` entries, in order
+of allocation. Allocation writes at the tail and issue reads at the head, so
+the oldest entry is always issued first. Each entry holds the queue, the
+latest tail, the count, a newest-of-its-queue bit and an issue-eligible bit.
+A doorbell is compared with every valid entry at once. At most one entry of a
+queue carries the newest bit, so the match is one-hot, and match, merge and
+allocate complete in one cycle. Eligibility is set one edge after
+allocation, which keeps the head from being issued before the next doorbell
+of its queue could merge.
+
+A disabling register write travels the doorbell pipeline in order with the
+doorbells and marks every entry of its queue deleted. A deleted entry at the
+head is freed without being issued. The write is acknowledged once no entry
+of the queue is in the doorbell output register.
+
+DMA tagging
+~~~~~~~~~~~
+
+Each DMA port has its own pipeline and its own copy of the context table, two
+32-bit entries a 64-bit row (row ``queue[8:1]``, half ``queue[0]``). The
+request header is registered at the port, the row is read on the next edge,
+and the tag is formed and registered on the edge after. The tagged request
+then enters its lane's egress FIFO. The two copies are always written
+together. The SRAM has no write mask, so a register write of one entry reads
+the row in one slot and writes it back, merged, in the next, with both ports
+held for both cycles.
+
+Interrupt generator
+~~~~~~~~~~~~~~~~~~~
+
+A completion reads and writes its queue's completion half (head, vector and
+interrupt enable), then reads message entry ``vector`` from bank
+``vector[1:0]``, row ``vector[9:2]``. The 1,024 pending bits are flops. The
+pending bit is set and tested in the same stage in which the message entry's
+mask is known, and register accesses to the message table travel the same
+pipeline in order with completions, so an unmask and a pending set are never
+lost against each other. A register write to the message table is a read in
+one slot and a merged write in the next.
+
+MSI writes wait in a lane-2 queue. Each carries the number of DMA requests
+accepted on each port before its cause, and it leaves only when both lanes
+have sent at least that many. When a mask clear finds the lane-2 queue full,
+the vector is kept in a retry set, and the engine sends it when room returns.
+
+Register port and crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``siov_reg_front`` runs on ``reg_clk``. It captures the address, direction
+and data of a new request in hold registers and raises a request level. The
+level crosses to ``clk`` through a two-flop synchronizer. The core copies the
+held fields into its own registers when it first sees the level, and starts
+the access only if the level is still high three cycles later, so a
+register-port reset that clears the hold registers in between cannot write a
+wrong entry. The acknowledge level crosses back the same way, with the read
+data held stable behind it. After a reset of its own, the front end takes no
+request until the synchronized acknowledge reads low.
+
+``siov_reg_engine`` decodes the address and sends table accesses to the unit
+that owns the table. Only one access is outstanding at a time. Each unit
+gives a waiting access the next slot of its pipeline, ahead of traffic, so
+the wait is bounded. The engine holds the identity register, the combiner
+status and the six error counters.
+
+Internal table interface
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unit that owns a table has one such interface for each table, driven by
+``siov_reg_engine``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction at the unit
+     - Description
+   * - ``*_start``
+     - in
+     - One-cycle pulse that starts an access
+   * - ``*_write``
+     - in
+     - 1 for a write, held from start to done
+   * - ``*_index``
+     - in
+     - Word index within the table, held from start to done
+   * - ``*_wdata[31:0]``
+     - in
+     - Write data, held from start to done
+   * - ``*_done``
+     - out
+     - One-cycle pulse when the access is complete
+   * - ``*_rdata[31:0]``
+     - out
+     - Read data, valid with done
+
+A write is complete when a transfer accepted on the next edge would see it.
+
+Initialization
+~~~~~~~~~~~~~~
+
+``siov_init`` starts when the core leaves reset. For 256 cycles it drives a
+row number to every unit, which writes zeros to that row of each of its
+memories (register files use the low seven bits). Every ready output is low
+and register accesses wait until it ends.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters at the southwest corner, where the NIC's clock spine ends. The
+tree is built with its trunks on M6 and M7 down to the last buffer level
+before the flops, with 50 ps of slew on clock nets. SRAM clock pins are
+leaves of the register tree. ``reg_clk`` has its own small tree in the south.
+
+The crossings between ``clk`` and ``reg_clk`` are two-flop synchronizers on
+the request and acknowledge levels, with data held stable by the four-phase
+protocol and qualified by those levels, plus a reset synchronizer in each
+domain.
+
+Each reset synchronizer (``siov_reset_sync``) catches its reset pin in two of
+the kit's flops with asynchronous set and clear, so a pulse of any width is
+seen. Their output is not used by any logic directly. It passes through a
+plain flop, whose output resets the ready and valid output flops, and a
+second plain flop, whose output resets the rest of the domain synchronously.
+The outputs therefore change only on clock edges, so no neighbour sees a
+ready or valid output fall inside its setup window, and the output flops
+enter reset one cycle before the logic behind them. ``test_mode`` holds both
+synchronizers released, and their four asynchronous flops are on no chain.
+
+Every other flop is a scan flop. The kit's scan flops have no asynchronous
+reset, so every other reset is synchronous. Clock gates are the kit's ICG
+cells with their test enable on ``scan_en``. Chains 0 to 14 hold the ``clk``
+flops and chain 15 the ``reg_clk`` flops, so no chain crosses a domain.
+Chains are stitched in placement order.
+
+Floorplan
+---------
+
+The origin is the southwest corner of the core. The core size below is the
+first estimate, from 7,350 um2 of cells and 9,550 um2 of macros at 52%. It is
+recomputed from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - Northwest
+     - 0 to 94
+     - 114 to 202
+     - Message tables, four macros in a row, pins in two facing pairs
+   * - North center and northeast
+     - 97 to 161
+     - 118 to 202
+     - Queue-state register files in two facing pairs against the north
+       edge, the combiner below them, doorbell and completion pins on the
+       east edge
+   * - Center
+     - 50 to 112
+     - 62 to 108
+     - PASID lookup SRAMs in two facing pairs
+   * - Center band
+     - 0 to 161
+     - 46 to 114
+     - Ingress port registers at the west edge, payload stages beside the
+       lookup, enqueue FIFO at the east edge
+   * - Southeast
+     - 112 to 159
+     - 2 to 46
+     - DMA context SRAMs, one facing pair, DMA pins on the east edge
+   * - South band
+     - 0 to 112
+     - 0 to 46
+     - Tagged requests running west, egress FIFOs and lane 2 at the
+       southwest, register port logic at the south center
+
+Every macro keeps a channel of at least 10 um on its pin side for hold
+buffers and routing, and sits in N or FN orientation. A facing pair places
+one macro in FN and one in N with their pin edges across one shared channel.
+The grid uses M1 and M2 rails, straps on M5 to M7 and top straps on M8 and
+M9, with macro grids on M5 over the macros' M4 pins. The drop is computed
+with 3 mW for each 256x128 macro and 1.5 mW for each smaller one.
+
+Sizing parameter
+----------------
+
+``COMBINER_ENTRIES`` sets the area more than anything else and is accepted
+from 32 to 96. Throughput does not depend on it. More entries hold more
+distinct queues while the scheduler holds ``db_ready`` low. It is set after
+the first synthesis to bring the block nearest 50,000 placed cells.
