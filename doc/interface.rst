@@ -337,14 +337,18 @@ MSI write, and its pending bit is cleared when that write is queued for lane
 pending bit is set. If lane 2 has no room at that moment, the register write
 still completes, the pending bit stays set and the MSI write is sent as soon
 as there is room. Pending bits never set themselves and no MSI write is sent
-twice for one pending bit.
+twice for one pending bit. A completion for an unmasked vector whose
+pending bit is still set sends one MSI write for both and clears the bit.
 
 Ordering. An MSI write leaves lane 2 only after every DMA request that was
 accepted on either DMA port at an earlier edge than its cause has left lane 0
 or lane 1. The cause is the completion for a direct MSI write, and the
 register write that cleared the mask for one sent from a pending bit. A DMA
 request accepted on the same edge as the cause may leave before or after the
-MSI write. MSI writes leave in the order of their causes.
+MSI write. MSI writes leave in the order of their causes, except that
+vectors waiting for room after a mask clear leave in any order among
+themselves. No completion is accepted while such a vector waits, so none of
+them is passed by a later cause.
 
 Register port
 -------------
