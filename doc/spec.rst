@@ -126,21 +126,26 @@ it in the port register.
      - Port register
      - Port register
    * - 1
-     - Classified; hashed set address latched by the four lookup SRAMs
-     - Classified; queue-state row latched by its register file
+     - Classified, and the hashed set address latched by the four lookup
+       SRAMs
+     - Classified, and the queue-state row latched by its register file
    * - 2
-     - Way compare and select registered
-     - Checks registered, tail written
+     - Way compare, parity and select registered
+     - Checks registered
    * - 3
-     - Beat written into the east FIFO
-     - Match, merge or allocate in the combiner
+     - Beat written into the east FIFO, or straight into its head register
+       when the FIFO is empty
+     - Tail written, and match, merge or allocate in the combiner
    * - 4
-     - FIFO head register drives ``enq_*``
+     - ``enq_valid`` high at the port
+     -
+   * - 5
+     -
      - Earliest issue into the doorbell output register
 
 The 704-bit beat is carried in two pipeline registers beside the lookup banks
 and written into the FIFO on edge 3. The FIFO holds six entries, and its head
-is the output register, so an enqueue reaches the port five edges after it
+is the output register, so an enqueue reaches the port four edges after it
 was accepted. The limit is six.
 
 ``pcie_wr_ready`` is registered, so the engine lowers it early enough for
