@@ -4,6 +4,7 @@ module siov_msi_order #(
     parameter int ENTRIES = 8,
     parameter int LANE_DEPTH = 2,
     parameter int ORDER_BITS = 8,
+    parameter int REMAIN_BITS = 5,
     localparam int COUNT_BITS = $clog2(ENTRIES + 1),
     localparam int INDEX_BITS = $clog2(ENTRIES),
     localparam int LANE_BITS = $clog2(LANE_DEPTH + 1)
@@ -21,13 +22,15 @@ module siov_msi_order #(
     input  logic [LANE_BITS-1:0]  lane_used
 );
 
-    localparam int ENTRY_BITS = 96 + 2 * ORDER_BITS;
+    localparam int ENTRY_BITS = 96;
     localparam int CAUSE_AGE = 4;
 
     logic [ORDER_BITS-1:0]   accepted_count_q [2];
     logic [ORDER_BITS-1:0]   sent_count_q [2];
     logic [CAUSE_AGE-1:0]    accepted_recent_q [2];
     logic [ORDER_BITS-1:0]   snapshot [2];
+    logic [ORDER_BITS-1:0]   ahead [2];
+    logic [REMAIN_BITS-1:0]  remain_q [ENTRIES][2];
     logic [ENTRY_BITS-1:0]   entry [ENTRIES];
     logic [ENTRIES-1:0]      entry_clk;
     logic [INDEX_BITS-1:0]   write_index_q;
@@ -35,8 +38,6 @@ module siov_msi_order #(
     logic [INDEX_BITS-1:0]   read_index_q;
     logic [COUNT_BITS-1:0]   count_q;
     logic [COUNT_BITS-1:0]   ordered_q;
-    logic [2*ORDER_BITS-1:0] check_snapshot;
-    logic [ORDER_BITS-1:0]   check_lag [2];
     logic                    check_pending;
     logic                    check_pass;
 
@@ -69,7 +70,15 @@ module siov_msi_order #(
         end
     end
 
-    // Store the message with its snapshot
+    // Count the requests still ahead of a new message
+    // Requests accepted four or more edges before the cause can already be leaving, and
+    // those sent on this edge are taken off too. The result never exceeds what the lanes
+    // hold, so the eight-bit difference cannot wrap.
+    for (genvar p = 0; p < 2; p++) begin : g_ahead
+        assign ahead[p] = snapshot[p] - sent_count_q[p] - ORDER_BITS'(sent[p]);
+    end
+
+    // Store the message
     // The indexes wrap on their own, so ENTRIES must be a power of two.
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
         logic [ENTRY_BITS-1:0] data_q;
@@ -82,23 +91,29 @@ module siov_msi_order #(
         );
 
         always_ff @(posedge entry_clk[i]) begin
-            data_q <= {snapshot[1], snapshot[0], push_message};
+            data_q <= push_message;
         end
 
         assign entry[i] = data_q;
+
+        // Count down the requests ahead on each lane
+        // Each entry keeps its own count, so a lane that runs far ahead while the other is
+        // held can never make a waiting entry look early.
+        for (genvar p = 0; p < 2; p++) begin : g_lane
+            always_ff @(posedge clk) begin
+                if (logic_rst)
+                    remain_q[i][p] <= '0;
+                else if (push & (write_index_q == INDEX_BITS'(i)))
+                    remain_q[i][p] <= REMAIN_BITS'(ahead[p]);
+                else if (sent[p] & (remain_q[i][p] != '0))
+                    remain_q[i][p] <= remain_q[i][p] - 1'b1;
+            end
+        end
     end
 
     // Check one entry a cycle in queue order
-    // Once an entry has passed, it is never compared again, so the counters can run far
-    // ahead of a waiting entry without the wrap making it look early.
-    assign check_snapshot = entry[check_index_q][ENTRY_BITS-1:96];
     assign check_pending = count_q != ordered_q;
-
-    for (genvar p = 0; p < 2; p++) begin : g_lag
-        assign check_lag[p] = sent_count_q[p] - check_snapshot[p * ORDER_BITS +: ORDER_BITS];
-    end
-
-    assign check_pass = check_pending & !check_lag[0][ORDER_BITS-1] & !check_lag[1][ORDER_BITS-1];
+    assign check_pass = check_pending & (remain_q[check_index_q][0] == '0) & (remain_q[check_index_q][1] == '0);
 
     // Release ordered entries into lane 2
     assign lane_push = (ordered_q != '0) & (lane_used < LANE_BITS'(LANE_DEPTH));
@@ -124,11 +139,9 @@ module siov_msi_order #(
         end
     end
 
-    // Check the credits and the order
-    // An entry under check is never more than a quarter of the counter range away from the
-    // sent count, so the sign of the lag cannot alias and no MSI passes early.
+    // Check the credits and the count range
     assert property (@(posedge clk) disable iff (logic_rst) !push || (used < COUNT_BITS'(ENTRIES)));
-    assert property (@(posedge clk) disable iff (logic_rst) !check_pending || (check_lag[0][ORDER_BITS-1] == check_lag[0][ORDER_BITS-2]));
-    assert property (@(posedge clk) disable iff (logic_rst) !check_pending || (check_lag[1][ORDER_BITS-1] == check_lag[1][ORDER_BITS-2]));
+    assert property (@(posedge clk) disable iff (logic_rst) !push || (ahead[0] < ORDER_BITS'(1 << REMAIN_BITS)));
+    assert property (@(posedge clk) disable iff (logic_rst) !push || (ahead[1] < ORDER_BITS'(1 << REMAIN_BITS)));
 
 endmodule
