@@ -53,13 +53,12 @@
   ],
   "bench": {
     "top": "siov_engine_tb",
-    "files": [],
+    "files": ["tb/siov_tb_util.sv", "tb/siov_model.sv", "tb/siov_tb_scoreboard.sv", "tb/siov_engine_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload"
-    ]
+    "seconds": 5,
+    "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=combiner",
+                 "+test=errors", "+test=races", "+test=interrupts", "+test=core_reset", "+test=reg_reset"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/siov_model.sv",
