@@ -142,7 +142,7 @@ module siov_engine_tb;
   event edge_event;
   event reg_edge_event;
 
-  // ports as seen just previous each clk edge
+  // ports as seen just before each clk edge
   logic seen_wr_valid = 0;
   logic seen_wr_ready = 0;
   posted_t seen_wr = '0;
@@ -170,7 +170,7 @@ module siov_engine_tb;
   logic held_ready [5] = '{0, 0, 0, 0, 0};
   logic [703:0] held_data [5] = '{'0, '0, '0, '0, '0};
 
-  // register port as seen just previous each reg_clk edge
+  // register port as seen just before each reg_clk edge
   logic seen_reg_ack = 0;
   logic [31:0] seen_reg_rdata = '0;
 
@@ -262,7 +262,7 @@ module siov_engine_tb;
   bit reg_ack_must_stay_low = 0;
   int combiner_entries = 0;
 
-  // ---------------------------------------------------------------- clocks
+  // clocks
 
   initial begin
     clk = 0;
@@ -313,7 +313,7 @@ module siov_engine_tb;
     bench_fail($sformatf("watchdog: test %s still running after 200 us", test_name));
   end
 
-  // ---------------------------------------------------------------- core clock loop
+  // core clock loop
 
   initial begin
     #(0.01);
@@ -417,6 +417,7 @@ module siov_engine_tb;
       if (ready_back[0] && ready_back[1] && ready_back[2] && ready_back[3]) begin
         core_phase = 0;
         in_reset_window = 1;
+        access_reset_edge = edge_count;
       end
     end
     if (core_phase == 2 && !judging && !core_pin_low && edge_count > core_rise_edge + READY_LIMIT_EDGES)
@@ -438,9 +439,10 @@ module siov_engine_tb;
       sb.close_window(edge_count);
       reg_op_closed = 1;
       reg_op_close_edge = edge_count;
+      check_access_time();
     end
 
-    // MSI writes are judged previous this edge's lane transfers count
+    // MSI writes are judged before this edge's lane transfers count
     if (judging && seen_lane_valid[2] && seen_lane_ready[2]) begin
       sb.check_msi(seen_lane_data[2], edge_count);
       msi_seen.push_back(seen_lane_data[2]);
@@ -498,6 +500,33 @@ module siov_engine_tb;
     if (held_in_reset && first_accept_after_reset[port] == 0) first_accept_after_reset[port] = edge_count;
   endfunction
 
+  // A table access waits at most 16 cycles for its slot. The baseline is the
+  // slowest of a few accesses to an idle engine, and the slack covers where
+  // the two clocks' edges fall against each other.
+  localparam int SLOT_WAIT_LIMIT = 16;
+  localparam int CROSSING_SLACK = 12;
+  int access_baseline = 0;
+  bit access_timed = 0;
+  longint access_reset_edge = -1;
+  bit access_skip = 0;
+
+  function automatic void check_access_time();
+    longint taken = reg_op_close_edge - reg_op_open_edge;
+    bit disabling = reg_kind(reg_op_address) == REG_QUEUE_DB && reg_op_write && !reg_op_wdata[30];
+    if (access_skip) begin
+      access_skip = 0;
+      return;
+    end
+    if (!is_table(reg_op_address) || disabling || reg_op_open_edge <= access_reset_edge) return;
+    if (!access_timed) begin
+      if (taken > access_baseline) access_baseline = int'(taken);
+      return;
+    end
+    if (taken > access_baseline + SLOT_WAIT_LIMIT + CROSSING_SLACK)
+      bench_fail($sformatf("table access to %04h took %0d edges, against %0d on an idle engine", reg_op_address,
+                           taken, access_baseline));
+  endfunction
+
   // a valid output stays high with the same data until it is taken
   function automatic void check_hold();
     logic now_valid [5];
@@ -516,19 +545,19 @@ module siov_engine_tb;
     for (int port = 0; port < 5; port++) begin
       if (held_valid[port] && !held_ready[port]) begin
         if (!now_valid[port])
-          bench_fail($sformatf("%s_valid fell previous its transfer", names[port]));
+          bench_fail($sformatf("%s_valid fell before its transfer", names[port]));
         if (port == 4 && now_data[port][31:0] != held_data[port][31:0])
-          bench_fail($sformatf("db_data changed previous its transfer: %08h then %08h", held_data[port][31:0],
+          bench_fail($sformatf("db_data changed before its transfer: %08h then %08h", held_data[port][31:0],
                                now_data[port][31:0]));
         if (port < 3 && now_data[port][159:0] != held_data[port][159:0])
-          bench_fail($sformatf("%s_data changed previous its transfer", names[port]));
+          bench_fail($sformatf("%s_data changed before its transfer", names[port]));
         if (port == 3 && (now_data[port] != held_data[port] || seen_enq_iface != held_data[4][40:32]))
-          bench_fail("enq_payload or enq_iface changed previous its transfer");
+          bench_fail("enq_payload or enq_iface changed before its transfer");
       end
     end
   endfunction
 
-  // ---------------------------------------------------------------- drivers
+  // drivers
 
   task automatic drive_core();
     longint next_edge = edge_count + 1;
@@ -608,7 +637,7 @@ module siov_engine_tb;
     db_ready = sink_level[SINK_DB];
   endtask
 
-  // ---------------------------------------------------------------- stimulus
+  // stimulus
 
   function automatic posted_t make_doorbell(int queue, logic [15:0] tail, logic [8:0] page);
     posted_t write;
@@ -756,7 +785,7 @@ module siov_engine_tb;
     cpl_queue.push_back(slot);
   endtask
 
-  // ---------------------------------------------------------------- register port
+  // register port
 
   initial begin
     #(0.01);
@@ -777,11 +806,10 @@ module siov_engine_tb;
       if (reg_reset_edges == 3 && !reg_req) reg_ack_must_stay_low = 1;
     end
     if ((reg_ack_must_stay_low || (reg_reset_edges >= 3 && reg_reset_edges <= 4)) && seen_reg_ack)
-      bench_fail($sformatf("reg_ack high %0d reg_clk edges after reg_rst_n fell, with no new request",
-                           reg_reset_edges - 1));
+      bench_fail($sformatf("reg_ack high when sampled on reg_clk edge %0d after reg_rst_n fell", reg_reset_edges));
   endfunction
 
-  // one four-phase access; returns 0 when a register-port reset cut it short
+  // one four-phase access, which a register-port reset may cut short
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit completed);
     int waited = 0;
@@ -817,12 +845,15 @@ module siov_engine_tb;
                              write ? "write" : "read", address, reg_timeout));
     end
     if (reg_abort) begin
-      wait (reg_op_aborted || reg_op_closed || !reg_op_opened);
+      while (!(reg_op_aborted || reg_op_closed || !reg_op_opened)) @(edge_event);
       reg_op_pending = 0;
       reg_busy = 0;
       return;
     end
-    wait (reg_op_closed);
+    if (!reg_op_closed) begin
+      while (!reg_op_closed) @(edge_event);
+      @(reg_edge_event);
+    end
     read_data = seen_reg_rdata;
     if (!write) begin
       message = sb.check_read(address, read_data);
@@ -854,6 +885,7 @@ module siov_engine_tb;
   } reg_request_t;
 
   reg_request_t reg_requests[$];
+  event reg_done_event;
   int reg_issued = 0;
   int reg_finished = 0;
   logic [31:0] reg_results [int];
@@ -872,6 +904,7 @@ module siov_engine_tb;
       void'(reg_requests.pop_front());
       reg_finished++;
       reg_results[reg_finished] = data;
+      -> reg_done_event;
     end
   end
 
@@ -891,26 +924,26 @@ module siov_engine_tb;
 
   task automatic write_register(logic [15:0] address, logic [31:0] data);
     int ticket = post_register(1, address, data);
-    wait (reg_finished >= ticket);
+    while (reg_finished < ticket) @(reg_done_event);
   endtask
 
   task automatic read_register(logic [15:0] address, output logic [31:0] data);
     int ticket = post_register(0, address, '0);
-    wait (reg_finished >= ticket);
+    while (reg_finished < ticket) @(reg_done_event);
     data = reg_results[ticket];
   endtask
 
   task automatic check_register(logic [15:0] address);
     int ticket = post_register(0, address, '0);
-    wait (reg_finished >= ticket);
+    while (reg_finished < ticket) @(reg_done_event);
   endtask
 
   task automatic expect_register(logic [15:0] address, logic [31:0] expected, logic [31:0] care = '1);
     int ticket = post_register(0, address, '0, 1, expected, care);
-    wait (reg_finished >= ticket);
+    while (reg_finished < ticket) @(reg_done_event);
   endtask
 
-  // ---------------------------------------------------------------- sequencing helpers
+  // sequencing helpers
 
   task automatic phase(string name);
     $display("%t PHASE %s (edge %0d)", $realtime, name, edge_count);
@@ -956,6 +989,7 @@ module siov_engine_tb;
   endtask
 
   // stop every source, open every sink and wait for the scoreboard to empty
+  event drain_done_event;
   int drain_requested = 0;
   int drain_done = 0;
   int drain_limit = 3000;
@@ -963,13 +997,13 @@ module siov_engine_tb;
   task automatic drain(int limit = 3000);
     drain_limit = limit;
     drain_requested++;
-    wait (drain_done == drain_requested);
+    while (drain_done != drain_requested) @(drain_done_event);
   endtask
 
   initial begin
     int waited;
     forever begin
-      wait (drain_done < drain_requested);
+      while (drain_done >= drain_requested) @(edge_event);
       generators(0);
       gaps(0);
       all_sinks(SINK_READY);
@@ -984,11 +1018,12 @@ module siov_engine_tb;
       wait_edges(40);
       if (sb.leftovers() != "") bench_fail($sformatf("transfers lost:%s", sb.leftovers()));
       drain_done++;
+      -> drain_done_event;
     end
   end
 
   task automatic wait_register_idle();
-    wait (reg_finished == reg_issued);
+    while (reg_finished != reg_issued) @(reg_done_event);
   endtask
 
   // read every error counter and compare with the model
@@ -996,7 +1031,7 @@ module siov_engine_tb;
     for (int kind = 0; kind < ERROR_KINDS; kind++) check_register(ADDR_ERRORS + 16'(kind));
   endtask
 
-  // ---------------------------------------------------------------- reset
+  // reset
 
   task automatic core_reset_pulse(real width_ns);
     @(edge_event);
@@ -1005,6 +1040,7 @@ module siov_engine_tb;
     core_pin_low = 1;
     core_phase = 1;
     core_edges_after_fall = 0;
+    access_reset_edge = NEVER;
     if (width_ns < period * 0.45) begin
       #(width_ns);
     end else begin
@@ -1035,6 +1071,7 @@ module siov_engine_tb;
     core_pin_low = 1;
     core_phase = 1;
     core_edges_after_fall = 0;
+    access_reset_edge = NEVER;
     reg_reset_edges = 0;
     wait_edges(8);
     #(period * 0.3);
@@ -1048,6 +1085,9 @@ module siov_engine_tb;
     reg_ack_must_stay_low = 0;
     all_sinks(SINK_READY);
     expect_register(ADDR_IDENT, IDENT_VALUE);
+    for (int index = 0; index < 4; index++) check_register(pasid_address(index, 0));
+    access_timed = 1;
+    $display("%t idle table access takes %0d edges", $realtime, access_baseline);
     begin
       logic [31:0] value;
       read_register(ADDR_COMBINER, value);
@@ -1057,7 +1097,7 @@ module siov_engine_tb;
     $display("%t combiner entries %0d", $realtime, combiner_entries);
   endtask
 
-  // ---------------------------------------------------------------- configuration
+  // configuration
 
   task automatic set_pasid(int way, logic [19:0] pasid, logic [8:0] iface, bit valid = 1);
     write_register(pasid_address(way, pasid_set(pasid)), pasid_entry(pasid, iface, valid));
@@ -1113,12 +1153,11 @@ module siov_engine_tb;
     check_error_counters();
   endtask
 
-  // ---------------------------------------------------------------- tests
+  // tests
 
   task automatic test_workload();
     longint window_start;
     longint start_accepted [4];
-    longint low_start [4];
     longint counts [4];
     longint smallest;
     int throughput;
@@ -1136,10 +1175,7 @@ module siov_engine_tb;
     wait_edges(200);
 
     window_start = edge_count;
-    for (int port = 0; port < 4; port++) begin
-      start_accepted[port] = accepted[port];
-      low_start[port] = ready_low_edges[port];
-    end
+    for (int port = 0; port < 4; port++) start_accepted[port] = accepted[port];
     sb.latency_check = 1;
     sb.latency_max = 0;
     fork
@@ -1180,9 +1216,9 @@ module siov_engine_tb;
     check_traffic_tables();
   endtask
 
-  // random valid gaps and ready back-pressure everywhere
+  // Read any entry, and write only entries that traffic does not use, apart
+  // from DMA contexts and PASID interfaces, whose races the scoreboard resolves.
   task automatic background_registers(longint until_edge);
-    logic [31:0] value;
     while (edge_count < until_edge) begin
       int choice = int'(random.below(12));
       case (choice)
@@ -1226,6 +1262,7 @@ module siov_engine_tb;
     end
   endtask
 
+  // random valid gaps and ready back-pressure everywhere
   task automatic test_backpressure();
     configure_traffic();
     mix_doorbell = 5;
@@ -1361,6 +1398,43 @@ module siov_engine_tb;
     if (counts.size() != 3 || counts[0] != 127 || counts[1] != 127 || counts[2] != 46)
       bench_fail($sformatf("300 doorbells to one queue with db_ready low: expected counts 127 127 46, seen %s",
                            list_text(counts)));
+
+    phase("count saturation in every entry");
+    sink_mode[SINK_DB] = SINK_LOW;
+    push_doorbell(7, 16'h0301);
+    wait_sources_idle();
+    wait_edges(12);
+    mark = sb.issued_log.size();
+    for (int index = 0; index < 127 * (combiner_entries - 1) + 1; index++) push_doorbell(6, 16'(index));
+    wait_sources_idle(10000);
+    wait_edges(12);
+    sink_mode[SINK_DB] = SINK_READY;
+    wait_doorbells_out(6);
+    void'(issued_since(mark, 6, counts));
+    if (counts.size() != combiner_entries)
+      bench_fail($sformatf("%0d doorbells to one queue with db_ready low: expected %0d issued, seen %0d",
+                           127 * (combiner_entries - 1) + 1, combiner_entries, counts.size()));
+    foreach (counts[index])
+      if (counts[index] != (index == counts.size() - 1 ? 1 : 127))
+        bench_fail($sformatf("doorbell %0d of a saturated run: expected count %0d, seen %0d", index,
+                             index == counts.size() - 1 ? 1 : 127, counts[index]));
+
+    phase("disabling write deletes every entry");
+    sink_mode[SINK_DB] = SINK_LOW;
+    push_doorbell(7, 16'h0302);
+    wait_sources_idle();
+    wait_edges(12);
+    mark = sb.issued_log.size();
+    for (int index = 0; index < 127 * (combiner_entries - 1) + 1; index++) push_doorbell(15, 16'(index));
+    wait_sources_idle(10000);
+    wait_edges(12);
+    write_register(queue_db_address(15), queue_db_entry(0, 9'((15 * 37 + 5) % 512), 5'd16, 16'h0F0F));
+    sink_mode[SINK_DB] = SINK_READY;
+    push_doorbell(14, 16'h0E0E);
+    drain();
+    if (issued_since(mark, 15, counts) != 0) bench_fail("doorbell of a deleted entry left the combiner");
+    if (issued_since(mark, 14, counts) != 1) bench_fail("doorbell behind deleted entries did not leave");
+    write_register(queue_db_address(15), queue_db_entry(1, 9'((15 * 37 + 5) % 512), 5'd16));
 
     phase("combiner full");
     sink_mode[SINK_DB] = SINK_LOW;
@@ -1620,7 +1694,6 @@ module siov_engine_tb;
   task automatic test_races();
     logic [19:0] pasid = 20'h01234;
     int set = pasid_set(20'h01234);
-    logic [31:0] value;
     longint start_low [2];
     longint lost [2];
 
@@ -1745,7 +1818,6 @@ module siov_engine_tb;
 
   task automatic test_interrupts();
     int mark;
-    logic [31:0] value;
     int waited;
 
     phase("configure tables");
@@ -1829,10 +1901,16 @@ module siov_engine_tb;
     end
     cpl_generator = 0;
     $display("%t lane 2 full after %0d edges", $realtime, waited);
-    write_register(message_address(100, 3), 32'h0);
-    expect_register(ADDR_PENDING + 3, 32'h0000_0010);
-    wait_edges(100);
-    if (msi_seen.size() != mark) bench_fail("MSI write left while pcie_rq2_ready was low");
+    begin
+      longint completions_before;
+      write_register(message_address(100, 3), 32'h0);
+      completions_before = accepted[PORT_CPL];
+      expect_register(ADDR_PENDING + 3, 32'h0000_0010);
+      wait_edges(100);
+      if (msi_seen.size() != mark) bench_fail("MSI write left while pcie_rq2_ready was low");
+      if (accepted[PORT_CPL] != completions_before)
+        bench_fail("completion accepted while a vector waits for room after its mask clear");
+    end
     sink_mode[SINK_RQ2] = SINK_READY;
     drain();
     if (msi_count(mark, 100) != 1)
@@ -1860,7 +1938,7 @@ module siov_engine_tb;
       push_completion(61, 3);
       while (edge_count < block_start + 200) @(edge_event);
       if (msi_seen.size() != mark)
-        bench_fail($sformatf("MSI write left while a DMA request accepted previous its cause waits on lane %0d", lane));
+        bench_fail($sformatf("MSI write left while a DMA request accepted before its cause waits on lane %0d", lane));
       sink_mode[lane == 0 ? SINK_RQ0 : SINK_RQ1] = SINK_READY;
       drain();
       if (msi_seen.size() - mark != 4)
@@ -1868,6 +1946,63 @@ module siov_engine_tb;
                              msi_seen.size() - mark));
       write_register(message_address(100, 3), 32'h1);
     end
+
+    phase("mask clears with lane 2 congested");
+    sink_mode[SINK_RQ2] = SINK_RANDOM;
+    sink_ready_pct[SINK_RQ2] = 15;
+    cpl_queues = '{61, 63};
+    cpl_generator = 1;
+    mark = msi_seen.size();
+    for (int round = 0; round < 16; round++) begin
+      int waited = 0;
+
+      // Settle the pending bit before each mask clear. A completion still in
+      // the pipeline may meet the clear either way, which changes the count.
+      cpl_generator = 0;
+      while (sb.msi_list.size() != 0 || !sources_idle() || msi_count(mark, 100) < round) begin
+        @(edge_event);
+        waited++;
+        if (waited > 3000) bench_fail("MSI writes not sent with lane 2 congested");
+      end
+      write_register(message_address(100, 3), 32'h1);
+      push_completion(60, 1);
+      push_completion(61, 1);
+      while (sb.msi_list.size() != 0 || !sources_idle()) begin
+        @(edge_event);
+        waited++;
+        if (waited > 6000) bench_fail("MSI writes not sent with lane 2 congested");
+      end
+      cpl_generator = 1;
+      wait_edges(int'(random.range(0, 30)));
+      write_register(message_address(100, 3), 32'h0);
+      check_register(message_address(101, round % 4));
+      write_register(message_address(800 + round, round % 4), random.word());
+      wait_edges(int'(random.range(0, 40)));
+    end
+    drain();
+    if (msi_count(mark, 100) != 16)
+      bench_fail($sformatf("16 mask clears of a pending vector with lane 2 congested: expected 16 MSI writes, seen %0d",
+                           msi_count(mark, 100)));
+    write_register(message_address(100, 3), 32'h1);
+    expect_register(ADDR_PENDING + 3, 32'h0);
+
+    phase("pending bit in every word");
+    mark = msi_seen.size();
+    for (int word = 0; word < 32; word++) begin
+      int vector = 32 * word + (word * 7) % 32;
+      write_register(message_address(vector, 2), 32'h0000_B000 + 32'(vector));
+      write_register(message_address(vector, 3), 32'h1);
+      write_register(queue_cpl_address(64), queue_cpl_entry(1, 10'(vector), 5'd16));
+      push_completion(64, 1);
+      wait_sources_idle();
+      wait_edges(20);
+      expect_register(ADDR_PENDING + 16'(word), 32'h1 << (vector % 32));
+      write_register(message_address(vector, 3), 32'h0);
+    end
+    drain();
+    if (msi_seen.size() - mark != 32)
+      bench_fail($sformatf("one MSI write for each of 32 pending vectors expected, seen %0d", msi_seen.size() - mark));
+    for (int word = 0; word < 32; word++) expect_register(ADDR_PENDING + 16'(word), 32'h0);
 
     phase("completions at full rate while lane 2 drains");
     cpl_queues = '{61, 63, 60};
@@ -1881,6 +2016,17 @@ module siov_engine_tb;
       if (ready_low_edges[PORT_CPL] != low_before)
         bench_fail($sformatf("cpl_ready low in %0d of 300 cycles with every sink ready",
                              ready_low_edges[PORT_CPL] - low_before));
+    end
+
+    phase("register accesses against completions at full rate");
+    for (int round = 0; round < 6; round++) begin
+      check_register(message_address(101, round % 4));
+      check_register(ADDR_PENDING + 3);
+      check_register(queue_cpl_address(61));
+      write_register(message_address(900 + round, round % 3), random.word());
+      write_register(queue_cpl_address(150 + round), random.word());
+      check_register(message_address(900 + round, round % 3));
+      check_register(queue_cpl_address(150 + round));
     end
     drain();
     check_register(ADDR_PENDING + 3);
@@ -1898,8 +2044,6 @@ module siov_engine_tb;
   endtask
 
   task automatic test_core_reset();
-    logic [31:0] value;
-
     configure_traffic();
     mix_doorbell = 1;
     mix_enqueue = 1;
@@ -1950,6 +2094,7 @@ module siov_engine_tb;
     core_pin_low = 1;
     core_phase = 1;
     core_edges_after_fall = 0;
+    access_reset_edge = NEVER;
     wait_edges(25);
     #(period * 0.3);
     rst_n = 1;
@@ -1958,7 +2103,7 @@ module siov_engine_tb;
     wait_core_ready();
     check_first_transfers("core reset with a register write pending");
     wait_register_idle();
-    if (reg_op_close_edge <= core_rise_edge) bench_fail("pending register write acknowledged previous initialization ended");
+    if (reg_op_close_edge <= core_rise_edge) bench_fail("pending register write acknowledged before initialization ended");
     wait_edges(60);
     drain();
     check_register(context_address(301));
@@ -1975,6 +2120,7 @@ module siov_engine_tb;
     core_pin_low = 1;
     core_phase = 1;
     core_edges_after_fall = 0;
+    access_reset_edge = NEVER;
     wait_edges(4);
     void'(post_register(0, queue_db_address(260), '0));
     wait_edges(20);
@@ -2000,9 +2146,10 @@ module siov_engine_tb;
     reg_req = 0;
     reg_rst_n = 0;
     reg_reset_edges = 0;
+    access_skip = 1;
     #(width_ns);
     reg_rst_n = 1;
-    wait (reg_finished == reg_issued);
+    while (reg_finished != reg_issued) @(reg_done_event);
     reg_abort = 0;
   endtask
 
@@ -2029,14 +2176,17 @@ module siov_engine_tb;
     for (int pass = 0; pass < 2; pass++) begin
       phase(pass == 0 ? "long register-port reset in the middle of a write" :
                         "short register-port reset in the middle of a write");
-      for (int cycles = 0; cycles < 12; cycles++) begin
+      for (int step = 0; step < 36; step++) begin
         logic [31:0] previous = sb.model.stored(target);
         logic [31:0] data = random.word();
-        reg_reset_during_write(target, data, cycles, 2.5, pass == 0 ? 31.0 : 0.4);
+
+        // The guard is read first, so that an acknowledge left over from the
+        // cut access cannot pass for the first access after the reset.
+        reg_reset_during_write(target, data, step / 3, 1.5 + real'(step % 3), pass == 0 ? 31.0 : 0.4);
+        expect_register(guard, 32'h2468_ACE1);
         read_register(target, value);
         if (value == data && value != previous) performed++;
         else skipped++;
-        expect_register(guard, 32'h2468_ACE1);
       end
     end
     $display("%t cut-short writes: %0d performed, %0d not performed", $realtime, performed, skipped);
@@ -2051,9 +2201,10 @@ module siov_engine_tb;
       reg_req = 0;
       reg_rst_n = 0;
       reg_reset_edges = 0;
+      access_skip = 1;
       #(cycles % 2 == 0 ? 0.4 : 12.0);
       reg_rst_n = 1;
-      wait (reg_finished == reg_issued);
+      while (reg_finished != reg_issued) @(reg_done_event);
       reg_abort = 0;
       check_register(context_address(261));
     end
@@ -2072,19 +2223,19 @@ module siov_engine_tb;
     check_traffic_tables();
   endtask
 
-  // ---------------------------------------------------------------- main
+  // main
 
-  bit started = 0;
+  event start_event;
   bit test_done = 0;
 
   initial begin
     #(0.02);
     start_engine();
-    started = 1;
+    -> start_event;
     if (!(test_name inside {"workload", "backpressure", "combiner", "errors", "races", "interrupts", "core_reset",
                             "reg_reset"}))
       bench_fail($sformatf("unknown test %s", test_name));
-    wait (test_done);
+    while (!test_done) @(edge_event);
     wait_register_idle();
     drain();
     $display("%t transfers in: posted %0d, dma0 %0d, dma1 %0d, completions %0d", $realtime, sb.transfers_in[0],
@@ -2100,7 +2251,7 @@ module siov_engine_tb;
   end
 
   initial begin
-    wait (started);
+    @(start_event);
     if (test_name == "workload") begin
       test_workload();
       test_done = 1;
@@ -2108,7 +2259,7 @@ module siov_engine_tb;
   end
 
   initial begin
-    wait (started);
+    @(start_event);
     if (test_name == "backpressure") begin
       test_backpressure();
       test_done = 1;
@@ -2116,7 +2267,7 @@ module siov_engine_tb;
   end
 
   initial begin
-    wait (started);
+    @(start_event);
     if (test_name == "combiner") begin
       test_combiner();
       test_done = 1;
@@ -2124,7 +2275,7 @@ module siov_engine_tb;
   end
 
   initial begin
-    wait (started);
+    @(start_event);
     if (test_name == "errors") begin
       test_errors();
       test_done = 1;
@@ -2132,7 +2283,7 @@ module siov_engine_tb;
   end
 
   initial begin
-    wait (started);
+    @(start_event);
     if (test_name == "races") begin
       test_races();
       test_done = 1;
@@ -2140,7 +2291,7 @@ module siov_engine_tb;
   end
 
   initial begin
-    wait (started);
+    @(start_event);
     if (test_name == "interrupts") begin
       test_interrupts();
       test_done = 1;
@@ -2148,7 +2299,7 @@ module siov_engine_tb;
   end
 
   initial begin
-    wait (started);
+    @(start_event);
     if (test_name == "core_reset") begin
       test_core_reset();
       test_done = 1;
@@ -2156,7 +2307,7 @@ module siov_engine_tb;
   end
 
   initial begin
-    wait (started);
+    @(start_event);
     if (test_name == "reg_reset") begin
       test_reg_reset();
       test_done = 1;

@@ -419,7 +419,7 @@ package siov_tb_scoreboard_pkg;
       void'(enq_list.pop_front());
     endfunction
 
-    // retagged request lanes
+    // tagged request lanes
     function void check_lane(int lane, logic [159:0] data, longint cycle);
       lane_item_t item;
       logic [159:0] expected;
@@ -447,15 +447,24 @@ package siov_tb_scoreboard_pkg;
     endfunction
 
     // MSI writes on lane 2
+    // Writes leave in the order of their causes, but vectors that wait for
+    // room after a mask clear may pass one another.
+    function bit msi_may_leave(int index);
+      foreach (msi_list[other]) begin
+        if (other == index) continue;
+        if (msi_list[other].from_pending && msi_list[index].from_pending) continue;
+        if (msi_list[other].cause_high < msi_list[index].cause_low) return 0;
+      end
+      return 1;
+    endfunction
+
     function void check_msi(logic [159:0] data, longint cycle);
-      longint first_high = NEVER;
       int chosen = -1;
       int first = -1;
       now = cycle;
       transfers_out[2]++;
-      foreach (msi_list[index]) if (msi_list[index].cause_high < first_high) first_high = msi_list[index].cause_high;
       foreach (msi_list[index]) begin
-        if (chosen < 0 && msi_list[index].cause_low <= first_high) begin
+        if (chosen < 0 && msi_may_leave(index)) begin
           if (first < 0) first = index;
           if (msi_list[index].data == data) chosen = index;
         end
@@ -646,11 +655,16 @@ package siov_tb_scoreboard_pkg;
           model.store(window_address, window_data);
           if (window_address[1:0] == 2'd3 && was_masked && !window_data[0]) begin
             if (race_sent[vector]) begin
-              foreach (msi_list[item_index])
-                if (msi_list[item_index].vector == vector && msi_list[item_index].cause_high == NEVER)
-                  msi_list[item_index].cause_high = cycle;
               race_sent[vector] = 0;
-              pending_either[vector] = 1;
+              pending_either[vector] = 0;
+
+              // the pending bit stays open until its MSI write has left
+              foreach (msi_list[item_index]) begin
+                if (msi_list[item_index].vector == vector && msi_list[item_index].cause_high == NEVER) begin
+                  msi_list[item_index].cause_high = cycle;
+                  pending_either[vector] = 1;
+                end
+              end
             end else if (model.pending[vector]) begin
               msi_item_t item;
               item.data = model.message_msi(vector);
