@@ -220,7 +220,7 @@ Doorbell combining
 
 Each doorbell that passes its checks is combined with earlier doorbells of
 its queue that have not been issued. The combiner holds ``COMBINER_ENTRIES``
-entries (64 in this build). An entry holds a queue, the latest tail and a
+entries (32 in this build). An entry holds a queue, the latest tail and a
 count of the doorbells merged into it.
 
 .. list-table::

@@ -362,3 +362,10 @@ Sizing parameter
 from 32 to 96. Throughput does not depend on it. More entries hold more
 distinct queues while the scheduler holds ``db_ready`` low. It is set after
 the first synthesis to bring the block nearest 50,000 placed cells.
+
+The first synthesis at 64 entries gave 50,060 cells, 14 of them macros, and
+15,674 flops. Its placement held 58,729 cells without taps, about 8,700 of
+them buffers added by placement and repair. Each entry costs 39 flops and
+about 120 cells, so the smallest accepted size comes nearest the target, and
+``COMBINER_ENTRIES`` is 32. The combiner then holds 32 distinct queues while
+``db_ready`` is low, and the throughput is unchanged.

@@ -1,7 +1,7 @@
 // Scalable IOV interface engine
 
 module siov_engine #(
-    parameter int COMBINER_ENTRIES = 64
+    parameter int COMBINER_ENTRIES = 32
 ) (
     input  logic         clk,
     input  logic         reg_clk,
