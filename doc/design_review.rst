@@ -45,7 +45,7 @@ First review
        adjacent slots with the owning ports held. Pending bits are flops,
        set and tested in one stage, and message-table accesses travel the
        interrupt pipeline in order with completions.
-     - ``test=tables`` (context write beside its row partner's traffic),
+     - ``test=races`` (context write beside its row partner's traffic),
        ``test=interrupts`` (mask clear against a completion)
    * - R4
      - A reset that is sampled synchronously misses a pulse shorter than a

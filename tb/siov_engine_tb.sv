@@ -23,6 +23,7 @@ module siov_engine_tb;
   localparam int SINK_LOW = 2;
   localparam int SINK_FROM_EDGE = 3;
   localparam int SINK_BURSTY = 4;
+  localparam int SINK_PULSE = 5;
 
   localparam int PORT_POSTED = 0;
   localparam int PORT_DMA0 = 1;
@@ -620,6 +621,7 @@ module siov_engine_tb;
         SINK_LOW: sink_level[sink] = 0;
         SINK_RANDOM: sink_level[sink] = random.chance(sink_ready_pct[sink]);
         SINK_FROM_EDGE: sink_level[sink] = next_edge >= sink_from_edge[sink];
+        SINK_PULSE: sink_level[sink] = next_edge == sink_from_edge[sink];
         SINK_BURSTY: begin
           if (sink_run[sink] <= 0) begin
             sink_level[sink] = random.chance(sink_ready_pct[sink]);
@@ -1816,6 +1818,15 @@ module siov_engine_tb;
     return count;
   endfunction
 
+  // Vectors that wait for room each take a pending word of their own, so that
+  // one lost from its retry is not picked up again by the scan of a later one.
+  localparam int RETRY_VECTORS = 12;
+  localparam int RETRY_SWEEP_FIRST = 2;
+
+  function automatic int retry_vector(int index);
+    return 32 * (8 + index) + 3;
+  endfunction
+
   task automatic test_interrupts();
     int mark;
     int waited;
@@ -2033,6 +2044,59 @@ module siov_engine_tb;
     check_register(queue_cpl_address(60));
     check_register(queue_cpl_address(61));
     check_register(queue_cpl_address(63));
+
+    phase("vectors waiting for room against message table reads");
+    for (int index = 0; index < RETRY_VECTORS; index++) begin
+      int vector = retry_vector(index);
+      set_vector(vector, 64'h0000_0000_FEE0_6000 + 64'(vector), 32'h0000_A000 + 32'(vector), 1);
+      write_register(queue_cpl_address(64), queue_cpl_entry(1, 10'(vector), 5'd16));
+      push_completion(64, 1);
+      wait_sources_idle();
+    end
+    drain();
+    for (int index = 0; index < RETRY_VECTORS; index++)
+      expect_register(ADDR_PENDING + 16'(retry_vector(index) / 32), 32'h1 << (retry_vector(index) % 32));
+
+    // Fill lane 2, then unmask every vector so that all of them wait for room.
+    sink_mode[SINK_RQ2] = SINK_LOW;
+    cpl_queues = '{61};
+    cpl_generator = 1;
+    waited = 0;
+    begin
+      int low_run = 0;
+      while (low_run < 30) begin
+        @(edge_event);
+        low_run = seen_cpl_ready ? 0 : low_run + 1;
+        waited++;
+        if (waited > 1500) bench_fail("cpl_ready did not fall with lane 2 blocked");
+      end
+    end
+    cpl_generator = 0;
+    mark = msi_seen.size();
+    for (int index = 0; index < RETRY_VECTORS; index++) write_register(message_address(retry_vector(index), 3), 32'h0);
+
+    // Let one MSI write leave at a time, on a sweep of edges around a message
+    // table read. The sweep counts from the second reg_clk edge after reg_req
+    // rises, so that the two clocks' phases do not skip a step.
+    for (int offset = RETRY_SWEEP_FIRST; offset < RETRY_SWEEP_FIRST + RETRY_VECTORS; offset++) begin
+      void'(post_register(0, message_address(101, offset % 4), '0));
+      wait (reg_req);
+      #(REG_PERIOD * 2.0 - 1.0);
+      @(edge_event);
+      sink_from_edge[SINK_RQ2] = edge_count + longint'(offset);
+      sink_mode[SINK_RQ2] = SINK_PULSE;
+      wait_register_idle();
+      while (edge_count < sink_from_edge[SINK_RQ2] + 20) @(edge_event);
+    end
+    sink_mode[SINK_RQ2] = SINK_READY;
+    drain();
+    for (int index = 0; index < RETRY_VECTORS; index++) begin
+      int vector = retry_vector(index);
+      if (msi_count(mark, vector) != 1)
+        bench_fail($sformatf("vector %0d waited for room after its mask clear: expected one MSI write, seen %0d", vector,
+                             msi_count(mark, vector)));
+      expect_register(ADDR_PENDING + 16'(vector / 32), 32'h0);
+    end
   endtask
 
   // core reset in the middle of traffic
@@ -2133,6 +2197,21 @@ module siov_engine_tb;
     wait_edges(30);
     drain();
     check_error_counters();
+
+    // The doorbell is the last posted write before the reset, and nothing
+    // reaches the doorbell half of the queue state between them.
+    phase("core reset after a doorbell to an enabled queue");
+    write_register(queue_db_address(260), queue_db_entry(1, 9'h101, 5'd8));
+    push_posted(good_doorbell(260));
+    drain();
+    core_reset_pulse(0.4);
+    wait_core_ready();
+    expect_register(queue_db_address(260), 32'h0);
+    push_posted(make_doorbell(260, 16'h0001, 9'h101));
+    wait_sources_idle();
+    wait_edges(16);
+    expect_register(ADDR_ERRORS + ERR_DISABLED, 32'h1);
+    drain();
   endtask
 
   // register-port reset alone
