@@ -1,0 +1,159 @@
+# siov_engine physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 4
+BUILD ?= build/flow
+
+PROJECT_DIR := $(CURDIR)
+WORK_HOME := $(PROJECT_DIR)/$(BUILD)
+GRADE_DIR := $(WORK_HOME)/grade
+STAMPS := $(WORK_HOME)/stamps
+RESULTS := $(WORK_HOME)/results/asap7/siov_engine/base
+include flow/libraries.mk
+
+design_list = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['$(1)']))")
+VERILOG_FILES ?= $(call design_list,files)
+VERILOG_INCLUDE_DIRS ?= $(call design_list,inc)
+
+# The platform sets DONT_USE_CELLS and appends its ungraded SS views to LIB_FILES after the design
+# configuration is read, so both go on the command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	GRADE_DIR=$(GRADE_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
+	VERILOG_INCLUDE_DIRS="$(abspath $(VERILOG_INCLUDE_DIRS))" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	LIB_FILES="$(GRADED_LIBS)"
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+
+.PHONY: ci function early grade synth floorplan place cts route final picture scan-shift test-scan-shift check-floorplan check-grade check-slvt fourstate \
+	test-grade test-check-floorplan test-check-slvt FORCE
+
+# Checks of every landing
+ci:
+	scripts/ci.sh
+
+function:
+	signoff run signoff/siov_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+grade: $(GRADE_DIR)/grade.log
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+# Stage inputs by content
+STAGE_INPUTS_grade = flow/grade_liberty.py flow/libraries.mk $(KIT_SLOW_LIBS) $(MACRO_LIBS)
+STAGE_INPUTS_synth = flow/config.mk flow/libraries.mk flow/synth.mk constraints/siov_engine.sdc \
+	$(VERILOG_FILES) "VERILOG_FILES=$(VERILOG_FILES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)"
+STAGE_INPUTS_floorplan = flow/floorplan.mk flow/core_size.tcl flow/pins.tcl \
+	flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
+STAGE_INPUTS_place = flow/place.mk flow/scan_stitch.tcl
+STAGE_INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+STAGE_INPUTS_route = flow/route.mk
+STAGE_INPUTS_final = flow/route.mk flow/final_pre.tcl
+
+$(STAMPS)/%.sum: FORCE
+	@$(PYTHON) flow/stamp.py $@ $(STAGE_INPUTS_$*)
+
+# Grade
+$(GRADE_DIR)/grade.log: $(STAMPS)/grade.sum
+	mkdir -p $(GRADE_DIR)
+	$(PYTHON) flow/grade_liberty.py grade --out $(GRADE_DIR) $(KIT_SLOW_LIBS) $(MACRO_LIBS) | tee $@.tmp
+	mv $@.tmp $@
+
+# Synthesis
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum $(GRADE_DIR)/grade.log
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+# Placement
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	$(ORFS) do-place
+
+# Constraints and taps on the placed database
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/siov_engine.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
+
+# Clock tree
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+# Global and detailed routing
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
+	$(ORFS) do-route
+
+# Final report and GDS
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
+	$(ORFS) do-finish do-gds
+
+# Layout picture of the latest stage, for runs/ and the README
+PICTURE_STAGE ?= 3_place
+
+picture: $(RESULTS)/$(PICTURE_STAGE).odb
+	mkdir -p $(WORK_HOME)/picture
+	openroad -python -exit -no_splash scripts/layout_picture.py $< $(WORK_HOME)/picture/$(PICTURE_STAGE).png
+
+# Scan shift through every chain
+SCAN_NETLIST ?= $(RESULTS)/3_place.odb
+
+scan-shift: $(SCAN_NETLIST)
+	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+test-scan-shift: $(RESULTS)/3_place.odb
+	! scripts/scan_shift.sh $(RESULTS)/3_place.odb tests/cases/scan/drop_flop.tcl | tee $(WORK_HOME)/test-scan-shift.log
+	grep -q "^scan_check: chain  3 .*FAIL" $(WORK_HOME)/test-scan-shift.log
+	grep -q "^SCAN FAIL 1 of 16 chains" $(WORK_HOME)/test-scan-shift.log
+
+# Floorplan and scan check
+CHECK_ENV = CHECK_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_PLACED_ODB=$(RESULTS)/3_place.odb \
+	CHECK_CHAINS=$(RESULTS)/siov_engine_scan_chains.tsv
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(CHECK_ENV) CHECK_SETTINGS="flow/config.mk flow/floorplan.mk flow/place.mk" \
+		$(OPENROAD) scripts/check_floorplan.tcl
+
+check-grade: grade test-grade
+
+# SLVT share of the placed cells
+check-slvt: $(RESULTS)/3_place.odb test-check-slvt
+	CHECK_DESIGN=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_slvt.tcl
+
+# No control output unknown after reset
+fourstate:
+	scripts/fourstate.sh
+	! scripts/fourstate.sh tests/cases/fourstate/unreset_ack > $(WORK_HOME)/test-fourstate.log 2>&1
+	grep -q "FOURSTATE FAIL" $(WORK_HOME)/test-fourstate.log
+
+# Checks on bad inputs, which must fail for the planted reason
+test-grade:
+	$(PYTHON) flow/grade_liberty.py grade --out $(WORK_HOME)/test-grade tests/cases/grade/source.lib
+	! $(PYTHON) flow/grade_liberty.py check tests/cases/grade/source.lib tests/cases/grade/loosened.lib \
+		| tee $(WORK_HOME)/test-grade.log
+	grep -q "loosened to" $(WORK_HOME)/test-grade.log
+
+test-check-floorplan: $(RESULTS)/3_place.odb
+	! $(CHECK_ENV) CHECK_SETTINGS="flow/config.mk flow/floorplan.mk flow/place.mk tests/cases/floorplan/top_layer_m9.mk" \
+		$(OPENROAD) scripts/check_floorplan.tcl | tee $(WORK_HOME)/test-check-floorplan.log
+	grep -q "^FAIL setting MAX_ROUTING_LAYER" $(WORK_HOME)/test-check-floorplan.log
+
+test-check-slvt:
+	! CHECK_DESIGN=tests/cases/slvt/slvt_heavy.def CHECK_LEFS="$(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)" \
+		$(OPENROAD) scripts/check_slvt.tcl | tee $(WORK_HOME)/test-check-slvt.log
+	grep -q "check_slvt: FAIL" $(WORK_HOME)/test-check-slvt.log
+
+FORCE:

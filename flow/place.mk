@@ -1,0 +1,6 @@
+# Placement
+
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_ENABLE_TILE = 12
