@@ -42,7 +42,7 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 ci:
 	scripts/ci.sh
 
-function:
+function: grade
 	signoff run signoff/siov_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 grade: $(GRADE_DIR)/grade.log
@@ -135,6 +135,7 @@ check-slvt: $(RESULTS)/3_place.odb test-check-slvt
 
 # No control output unknown after reset
 fourstate:
+	mkdir -p $(WORK_HOME)
 	scripts/fourstate.sh
 	! scripts/fourstate.sh tests/cases/fourstate/unreset_ack > $(WORK_HOME)/test-fourstate.log 2>&1
 	grep -q "FOURSTATE FAIL" $(WORK_HOME)/test-fourstate.log
@@ -152,6 +153,7 @@ test-check-floorplan: $(RESULTS)/3_place.odb
 	grep -q "^FAIL setting MAX_ROUTING_LAYER" $(WORK_HOME)/test-check-floorplan.log
 
 test-check-slvt:
+	mkdir -p $(WORK_HOME)
 	! CHECK_DESIGN=tests/cases/slvt/slvt_heavy.def CHECK_LEFS="$(addprefix $(KIT_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)" \
 		$(OPENROAD) scripts/check_slvt.tcl | tee $(WORK_HOME)/test-check-slvt.log
 	grep -q "check_slvt: FAIL" $(WORK_HOME)/test-check-slvt.log
