@@ -1,9 +1,9 @@
 # Clock tree
 
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export CTS_BUF_DISTANCE = 60
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
+# Build the tree of BUFx12 without padding it for the insertion delay of the clock gates' subtrees,
+# which placed chains of delay buffers ahead of the free registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list BUFx12_ASAP7_75t_L \
+	-distance_between_buffers 60 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # Trunks down to the last buffer level stay on M6 and M7.
 export MIN_CLK_ROUTING_LAYER = M6
