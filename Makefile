@@ -35,7 +35,7 @@ SHELL := /bin/bash
 
 OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
-.PHONY: ci function early grade synth floorplan place cts route final picture scan-shift test-scan-shift check-floorplan check-grade check-slvt fourstate \
+.PHONY: ci function early grade synth floorplan place cts route final picture scan-shift test-scan-shift clock-report test-clock-report signoff check-floorplan check-grade check-slvt fourstate \
 	test-grade test-check-floorplan test-check-slvt FORCE
 
 # Checks of every landing
@@ -60,7 +60,7 @@ STAGE_INPUTS_synth = flow/config.mk flow/libraries.mk flow/synth.mk constraints/
 STAGE_INPUTS_floorplan = flow/floorplan.mk flow/core_size.tcl flow/pins.tcl \
 	flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
 STAGE_INPUTS_place = flow/place.mk flow/scan_stitch.tcl
-STAGE_INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+STAGE_INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/clock_gate_clone.tcl flow/cts_post.tcl
 STAGE_INPUTS_route = flow/route.mk
 STAGE_INPUTS_final = flow/route.mk flow/final_pre.tcl
 
@@ -119,6 +119,42 @@ test-scan-shift: $(RESULTS)/3_place.odb
 	grep -q "^scan_check: chain  3 .*FAIL" $(WORK_HOME)/test-scan-shift.log
 	grep -q "^SCAN FAIL 1 of 16 chains" $(WORK_HOME)/test-scan-shift.log
 
+# Clock insertion delay and skew at every corner, and clock wires by layer, on the routed block
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_LIBS_slow = $(GRADED_LIBS)
+CLOCK_LIBS_typical = $(call kit_libs,TT) $(MACRO_LIBS)
+CLOCK_LIBS_fast = $(KIT_FAST_LIBS) $(MACRO_LIBS)
+CLOCK_REPORT = CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/clock_report.tcl
+
+clock-report: $(CLOCK_ODB)
+	mkdir -p $(WORK_HOME)/clock
+	status=0; for corner in slow typical fast; do \
+		CLOCK_CORNER=$$corner CLOCK_LIBS="$(CLOCK_LIBS_$${corner})" $(CLOCK_REPORT) > $(WORK_HOME)/clock/$$corner.log 2>&1 || status=1; \
+		grep -E "^(CLOCK|     )" $(WORK_HOME)/clock/$$corner.log; \
+	done; \
+	openroad -python -exit -no_splash scripts/clock_wires.py $(CLOCK_ODB) 2>&1 | grep -E "^(clock_wires|CLOCKWIRES)" \
+		| tee $(WORK_HOME)/clock/wires.log; \
+	grep -q "^CLOCKWIRES PASS" $(WORK_HOME)/clock/wires.log || status=1; \
+	exit $$status
+
+test-clock-report: $(CLOCK_ODB)
+	mkdir -p $(WORK_HOME)/clock
+	! CLOCK_CORNER=typical CLOCK_LIBS="$(CLOCK_LIBS_typical)" CLOCK_EDIT=tests/cases/clock/weak_leaves.tcl $(CLOCK_REPORT) \
+		| tee $(WORK_HOME)/clock/test-weak-leaves.log
+	grep -q "^CLOCK FAIL typical" $(WORK_HOME)/clock/test-weak-leaves.log
+	! openroad -python -exit -no_splash scripts/clock_wires.py $(CLOCK_ODB) tests/cases/clock/trunk_layers_m7.py \
+		| tee $(WORK_HOME)/clock/test-trunk-layers.log
+	grep -q "^CLOCKWIRES FAIL .* trunk nets below M6" $(WORK_HOME)/clock/test-trunk-layers.log
+
+# Everything from a clean checkout to GDS, the sign-off command and the own checks
+signoff: final
+	-signoff run signoff/siov_engine.toml --out build/signoff-full | tee $(WORK_HOME)/signoff.log
+	-$(MAKE) --no-print-directory check-floorplan check-slvt fourstate clock-report test-clock-report \
+		scan-shift test-scan-shift CHECK_SLVT_DESIGN=$(RESULTS)/6_final.odb SCAN_NETLIST=$(RESULTS)/6_final.odb 2>&1 \
+		| tee $(WORK_HOME)/own-checks.log
+	grep -q "^SIGNOFF PASS" $(WORK_HOME)/signoff.log
+
 # Floorplan and scan check
 CHECK_ENV = CHECK_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_PLACED_ODB=$(RESULTS)/3_place.odb \
 	CHECK_CHAINS=$(RESULTS)/siov_engine_scan_chains.tsv
@@ -130,8 +166,10 @@ check-floorplan: $(RESULTS)/3_place.odb
 check-grade: grade test-grade
 
 # SLVT share of the placed cells
-check-slvt: $(RESULTS)/3_place.odb test-check-slvt
-	CHECK_DESIGN=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_slvt.tcl
+CHECK_SLVT_DESIGN ?= $(RESULTS)/3_place.odb
+
+check-slvt: $(CHECK_SLVT_DESIGN) test-check-slvt
+	CHECK_DESIGN=$(CHECK_SLVT_DESIGN) $(OPENROAD) scripts/check_slvt.tcl
 
 # No control output unknown after reset
 fourstate:

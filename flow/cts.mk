@@ -8,6 +8,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # Trunks down to the last buffer level stay on M6 and M7.
 export MIN_CLK_ROUTING_LAYER = M6
 
+export CLOCK_GATE_FANOUT = 32
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SIOV_SDC = $(SDC_FILE)

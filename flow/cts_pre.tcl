@@ -1,5 +1,8 @@
 # Clock tree preparation
 
+# Split the wide clock gates
+source [file join [file dirname [info script]] clock_gate_clone.tcl]
+
 # Estimate clock wires as M6, where the trunks are routed.
 set_wire_rc -clock -layer M6
 
