@@ -1,0 +1,17 @@
+# Runs
+
+Each row is one flow run that decided something. WNS and TNS are setup
+figures at the graded slow corner, hold is the worst hold slack at the fast
+corner, overflow is global-route overflow, and area is standard-cell area
+without macros, taps included. Cells are standard cells without taps. A dash means that the run stopped before that figure exists.
+Each run has a short record beside this table.
+
+| Run | Commit | Stage reached | Cells | WNS (ps) | TNS (ns) | Hold (ps) | Overflow | DRC | Area (um2) | Record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| synth64 | 5396bb3 | placement | 58,729 | -37 | - | - | - | - | - | [01](01-combiner-size.rst) |
+| place32 | 75223a2 | placement | 53,440 | 0 (+41.6) | 0 | -6.5 | - | - | 9,281 | [02](02-first-placement.rst) |
+| cts32a | 75223a2, earlier hooks | clock tree | - | 0 (+6.5) | 0 | -89.3 | - | - | - | [03](03-clock-tree.rst) |
+| cts32b | 6fd60f1 (partly) | clock tree, stopped in hold repair | - | - | - | -111.5 | - | - | - | [03](03-clock-tree.rst) |
+| cts32c | 6fd60f1 | clock tree | 65,568 | 0 (+6.8) | 0 | -1.5 | - | - | - | [03](03-clock-tree.rst) |
+| cts32d | 9d6b1e9 | clock tree | 63,946 | 0 (+21.7) | 0 | +4.5 | - | - | - | [03](03-clock-tree.rst) |
+| cts32e | 9d6b1e9 with gates of 16 | clock tree, stopped before repair | - | -150.6 | - | -141.3 | - | - | - | [03](03-clock-tree.rst) |
