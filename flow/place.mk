@@ -2,5 +2,6 @@
 
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export SCAN_CHAINS = 16
 export SCAN_ENABLE_TILE = 12

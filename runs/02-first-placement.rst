@@ -45,6 +45,17 @@ Placement
    * - Hold worst slack, fast corner, ideal clocks
      - -6.5 ps at 49 endpoints, before the hold repair after the clock tree
 
+From ``3_detailed_place.rpt``::
+
+    Startpoint: u_egress_path.u_qstate_cpl.read_valid_q$_SDFF_PP0_
+    Endpoint: u_egress_path.u_irq.u_bank0.u_macro
+    Path Group: clk
+    Corner: slow
+                     24.68    2.53  984.40 ^ u_egress_path.u_irq.u_bank0.u_macro/addr_in[3] (fakeram_256x128)
+                             -33.00 1078.00   clock uncertainty
+                             -52.00 1026.00   library setup time
+                                      41.60   slack (MET)
+
 The worst setup path runs from ``u_egress_path.u_qstate_cpl.read_valid_q``
 through the message-table bank select to ``addr_in[3]`` of
 ``u_irq.u_bank0`` in the northwest, with five repeaters on the wire. At 64
@@ -58,7 +69,12 @@ repair after the clock tree is expected to clear.
 
 ``signoff run --early`` on this database passed lock, placement (taps),
 exceptions and constrained, and failed sdc because the scan ports and the
-shift mode had no port budget in the sign-off configuration. Those entries
-were added before the landing.
+shift mode had no port budget in the sign-off configuration. With those
+entries added it passed all five checks.
+
+The supply check added to ``make check-floorplan`` later found 22,930
+supply pins open on this database: the cells that placement and repair
+add are joined to VDD and VSS only at the final report. The flow now runs
+``global_connect`` after detailed placement (``flow/place_post.tcl``).
 
 .. image:: 02-first-placement.png

@@ -387,6 +387,27 @@ if {[catch {
   result "pins" $message 0
 }
 
+# Supplies: every supply pin of every instance on a supply net
+# CHECK_EDIT, when set, is a script that damages the database first, for the bad-input test.
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  source $::env(CHECK_EDIT)
+}
+set open_supplies {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result "supply pins on their supply nets" \
+  [expr {[llength $open_supplies] ? "[llength $open_supplies] open: [lrange $open_supplies 0 4]" : "all $supply_pins"}] \
+  [expr {$supply_pins > 0 && ![llength $open_supplies]}]
+
 # Threshold voltage mix
 set cells 0
 set slvt 0
