@@ -28,7 +28,7 @@ does not exist yet.
 | Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +4.5 ps after the clock tree, 7,200 hold buffers | cts32d | 9d6b1e9 |
 | Clock tree skew | 80 ps | 226 ps on `clk`, 119 ps on `reg_clk` (placement parasitics) | cts32d | 9d6b1e9 |
 | Clock insertion delay | 350 ps | 561 ps on `clk` (placement parasitics) | cts32d | 9d6b1e9 |
-| Clock trunks on M6 and M7 | none below M6 beyond pin access | - | | |
+| Clock trunks on M6 and M7 | none below M6 beyond pin access | - (global routing holds non-leaf clock nets to M6 and M7) | | |
 | Throughput | 100% | 100% (`FIGURE throughput_pct`) | `make function` | 2c7724d |
 | Enqueue latency | 6 cycles at most | 4 cycles | `make function` | 2c7724d |
 | Placed cells | about 50,000 | 53,440 without taps, at the smallest accepted `COMBINER_ENTRIES` (32) | place32 | 75223a2 |
@@ -55,15 +55,19 @@ Closed:
 - Synthesis, floorplan, power grid, scan insertion and placement, held to the
   floorplan and scan targets by `make check-floorplan`.
 - The crossings check of `signoff`, on the synthesized netlist.
-- CI (`.ci/run`), green on a clean checkout in 42 minutes.
+- CI (`.ci/run`), green on a clean checkout with an empty HOME in 42
+  minutes (commit 944eb18), most of it placement.
 
 Open:
 - Clock tree. Skew and insertion delay are far over their targets. Cloning
   the wide clock gates into leaf clusters let the hold repair meet its
   margin with 7,200 buffers, most of them on shift paths, and the next changes (a root buffer at the pin, a shorter branch to the northwest)
   are in `runs/03-clock-tree.rst`.
-- Routing, GDS and the whole `signoff` run: the first routed pass is under
-  way, and every failing item goes into `signoff/pending`.
+- Routing, GDS and the whole `signoff` run. The first routed pass routed
+  globally with no overflow (setup +5.6 ps, hold +4.2 ps after its repair,
+  `runs/04-first-route.rst`); its detailed routing had not finished when this
+  README was written. The open items stand in `signoff/pending` with their
+  figures.
 - RTL freeze has not been declared. The first routed pass has not yet shown
   whether the RTL needs a change.
 - Three mutants survive. Two (`siov_reg_front.sv` lines 72 and 93) only
