@@ -284,6 +284,15 @@ tree is built with its trunks on M6 and M7 down to the last buffer level
 before the flops, with 50 ps of slew on clock nets. SRAM clock pins are
 leaves of the register tree. ``reg_clk`` has its own small tree in the south.
 
+The RTL has one clock gate for each enable, and some of them gate up to 713
+flops. Before the tree is built, the flow clones each gate that drives more
+than 32 registers into one gate for each cluster of nearby registers, so
+that a gated register sits one gate below the tree, as a free register sits
+one leaf buffer below it. Each SRAM gets a clock buffer beside its pins, fed
+from the nearest net of the ungated tree. The tree builder's double-spacing
+rule is taken off the clock nets before routing, because the clock nets
+held to M6 and M7 overflowed with it.
+
 The crossings between ``clk`` and ``reg_clk`` are two-flop synchronizers on
 the request and acknowledge levels, with data held stable by the four-phase
 protocol and qualified by those levels, plus a reset synchronizer in each
@@ -310,7 +319,10 @@ Floorplan
 
 The origin is the southwest corner of the core. The core size below is the
 first estimate, from 7,350 um2 of cells and 9,550 um2 of macros at 52%. It is
-recomputed from the first synthesis.
+recomputed from the first synthesis. At 32 combiner entries the synthesized
+cells take 7,025 um2, the scan flops add 1,052 um2 and the taps 137 um2, so
+the core is 165.294 by 206.550 um (34,141 um2) and the die 167.454 by
+208.710 um. The macro and pin scripts scale the regions below to that core.
 
 .. list-table::
    :header-rows: 1

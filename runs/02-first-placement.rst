@@ -63,6 +63,12 @@ entries the same path was 37 ps short. The placed setup slack is within the
 56 ps asked for at this stage, with scan flops, clock gates, OCV and
 uncertainty in, but with ideal clocks and placement parasitics only.
 
+The doorbell combiner, whose match, merge and allocate must close in one
+cycle, has its worst endpoint 217.5 ps inside the period in this placement
+(from ``u_combiner.output_gen`` to ``g_entry[24].content[26]``, graded slow
+corner, ideal clocks). No placement of the combiner on its own is recorded
+here.
+
 Eight nets were over the 100 ps slew limit after placement
 (``detailedplace__timing__drv__max_slew`` 8, worst by 0.47 ps), which the
 repair after the clock tree is expected to clear.
