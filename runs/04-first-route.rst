@@ -50,3 +50,31 @@ routing left:
 
 The hold repair at this stage worked through 2,197 endpoints within its
 6 ps margin, one buffer at a time, for about 20 minutes.
+
+Detailed routing
+----------------
+
+The first pass of the detailed router took 33 minutes on 10 threads (4 h of
+CPU time, 24.7 GB at its peak) and left 21,732 violations, mostly at pin
+access on M2 and M3::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0    975      0    242      0    137      0      7      0      2      0      1
+    Metal Spacing       27      0    548      0   1185      0    175      0      9      0     15      0      3
+    Recheck             13      0   3870      0   2766      0    683      0     81      0     29      0      3
+    Short                0      1   2417    109    681     28    289      5     27     10    146      4     44
+    eolKeepOut           0      0   5280      0    840      0    662      0     27      0      6      0      3
+    Total wire length = 611504 um.
+
+The second pass was at 20% after 8 minutes when this record was written,
+so the run had not reached the end of detailed routing, the final report or
+the GDS, and no sign-off check has judged a routed database yet. Not yet
+measured on this run: extracted timing at every corner, clock latency and
+skew, clock wires by layer, DRC, LVS, antennas, IR drop and power.
+
+Routing congestion is not the problem here: the global route used 35% of
+the M2 to M4 tracks at most. The 66,579 cells (13,139 more than at
+placement, among them 7,200 hold buffers of the tree and 1,766 of the
+global-route repair) are what M2 must reach. Fewer hold buffers, from
+chains ordered by clock leaf and a better balanced tree, are the first
+thing to try before the next detailed route.
