@@ -39,7 +39,7 @@ does not exist yet.
 | Static IR drop | 2.5% per rail | - | | |
 | Line and branch coverage | 90% | 98.4% lines, 97.7% branches | `make function` | 2c7724d |
 | Mutants caught | signoff's bars | 96.7% of all, 90% of control (3 survivors, listed below) | `make function` | 2c7724d |
-| DRC, LVS, antennas | clean | - | | |
+| DRC, LVS, antennas | clean | 21,732 router violations after the first detailed-route pass, not yet finished; global route found no antenna violation | route32 | dbc41e7 |
 
 ## Status
 
@@ -65,8 +65,8 @@ Open:
   are in `runs/03-clock-tree.rst`.
 - Routing, GDS and the whole `signoff` run. The first routed pass routed
   globally with no overflow (setup +5.6 ps, hold +4.2 ps after its repair,
-  `runs/04-first-route.rst`); its detailed routing had not finished when this
-  README was written. The open items stand in `signoff/pending` with their
+  `runs/04-first-route.rst`); its detailed routing left 21,732 violations
+  after its first pass and had not finished when this README was written. The open items stand in `signoff/pending` with their
   figures.
 - RTL freeze has not been declared. The first routed pass has not yet shown
   whether the RTL needs a change.
