@@ -39,7 +39,7 @@ does not exist yet.
 | Static IR drop | 2.5% per rail | - | | |
 | Line and branch coverage | 90% | 98.4% lines, 97.7% branches | `make function` | 2c7724d |
 | Mutants caught | signoff's bars | 96.7% of all, 90% of control (3 survivors, listed below) | `make function` | 2c7724d |
-| DRC, LVS, antennas | clean | 21,732 router violations after the first detailed-route pass, not yet finished; global route found no antenna violation | route32 | dbc41e7 |
+| DRC, LVS, antennas | clean | 21,732 router violations after the first detailed-route pass, not yet finished (the kit has no antenna rules) | route32 | dbc41e7 |
 
 ## Status
 
