@@ -100,6 +100,10 @@ keeps one gate for each enable. The hold buffers fell from 10,134 to 7,200
 and the repair met its margin, but most of the remaining ones are still on
 shift paths, so chains ordered by clock leaf remain worth doing.
 
+``scripts/scan_shift.sh`` on the database of ``cts32d`` shifted through all
+16 chains (``SCAN PASS 16 chains``), so the clones and hold buffers left
+every chain whole.
+
 The spread of arrival is still 226 ps, from 335 ps at the DMA context
 registers to 561 ps at the pending words of the interrupt generator in the
 northwest, so insertion delay and skew remain open.
