@@ -45,7 +45,7 @@ does not exist yet.
 
 Closed:
 - The specification, the interface specification and the design review
-  table (`doc/`), with every review finding covered by a bench run.
+  table (`doc/`), which names a bench run or check for every finding.
 - The reference model, the RTL at full size and the self-checking testbench:
   13 of 13 bench items pass in `signoff`, with coverage and mutants.
 - The grade script and its check, which refuses a loosened value
@@ -61,13 +61,14 @@ Closed:
 Open:
 - Clock tree. Skew and insertion delay are far over their targets. Cloning
   the wide clock gates into leaf clusters let the hold repair meet its
-  margin with 7,200 buffers, most of them on shift paths, and the next changes (a root buffer at the pin, a shorter branch to the northwest)
-  are in `runs/03-clock-tree.rst`.
+  margin with 7,200 buffers, most of them on shift paths. The next changes
+  (a root buffer at the pin, a shorter branch to the northwest, chains
+  ordered by clock leaf) are in `runs/03-clock-tree.rst`.
 - Routing, GDS and the whole `signoff` run. The first routed pass routed
   globally with no overflow (setup +5.6 ps, hold +4.2 ps after its repair,
   `runs/04-first-route.rst`); its detailed routing left 21,732 violations
-  after its first pass and had not finished when this README was written. The open items stand in `signoff/pending` with their
-  figures.
+  after its first pass and had not finished when this README was written.
+  The open items stand in `signoff/pending` with their figures.
 - RTL freeze has not been declared. The first routed pass has not yet shown
   whether the RTL needs a change.
 - Three mutants survive. Two (`siov_reg_front.sv` lines 72 and 93) only
@@ -95,6 +96,8 @@ Yosys with read_slang, Icarus Verilog, Verilator, Python 3 and GNU make.
 | `make check-floorplan` | the placed design and the flow's settings against the floorplan and scan targets |
 | `make check-slvt`, `make check-grade`, `make fourstate` | the project's own checks, each with its bad input |
 | `make cts`, `make route`, `make final` | clock tree, routing, final report and GDS |
+| `make scan-shift`, `make clock-report` | scan shift through every chain, and clock latency, skew and wire layers, each with a bad-input test target |
+| `make signoff` | everything to GDS, the whole `signoff` run and the own checks |
 
 Every stage is rebuilt when the content of its inputs changes. The build
 goes to `build/flow` (set `BUILD` to move it) and uses 4 threads (set
