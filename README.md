@@ -55,8 +55,9 @@ Closed:
 - Synthesis, floorplan, power grid, scan insertion and placement, held to the
   floorplan and scan targets by `make check-floorplan`.
 - The crossings check of `signoff`, on the synthesized netlist.
-- CI (`.ci/run`), green on a clean checkout with an empty HOME in 42
-  minutes (commit 944eb18), most of it placement.
+- CI (`.ci/run`), green on a clean checkout with an empty HOME: 42 minutes
+  at commit 944eb18 and 59 minutes at commit 0a5c3af, with a detailed route
+  running beside it. Placement is most of it.
 
 Open:
 - Clock tree. Skew and insertion delay are far over their targets. Cloning
