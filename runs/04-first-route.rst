@@ -66,9 +66,30 @@ access on M2 and M3::
     eolKeepOut           0      0   5280      0    840      0    662      0     27      0      6      0      3
     Total wire length = 611504 um.
 
-The second pass was at 20% after 8 minutes when this record was written,
-so the run had not reached the end of detailed routing, the final report or
-the GDS, and no sign-off check has judged a routed database yet. Not yet
+The later passes converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Elapsed
+   * - 0
+     - 21,732
+     - 33 min
+   * - 1
+     - 2,855
+     - about 30 min
+   * - 2
+     - 1,975
+     - 17 min
+   * - 3
+     - 499 at 90% of the pass
+     - running
+
+The run had not reached the end of detailed routing, the final report or
+the GDS when this record was written, and no sign-off check has judged a
+routed database yet. Not yet
 measured on this run: extracted timing at every corner, clock latency and
 skew, clock wires by layer, DRC, LVS, antennas, IR drop and power.
 

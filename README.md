@@ -67,8 +67,9 @@ Open:
   ordered by clock leaf) are in `runs/03-clock-tree.rst`.
 - Routing, GDS and the whole `signoff` run. The first routed pass routed
   globally with no overflow (setup +5.6 ps, hold +4.2 ps after its repair,
-  `runs/04-first-route.rst`); its detailed routing left 21,732 violations
-  after its first pass and had not finished when this README was written.
+  `runs/04-first-route.rst`); its detailed routing went from 21,732
+  violations after its first pass to 1,975 after its third, and had not
+  finished when this README was written.
   The open items stand in `signoff/pending` with their figures.
 - RTL freeze has not been declared. The first routed pass has not yet shown
   whether the RTL needs a change.
