@@ -84,18 +84,34 @@ The later passes converged:
      - 1,975
      - 17 min
    * - 3
-     - 499 at 90% of the pass
-     - running
+     - 43
+     - about 10 min
+   * - 4 to 6
+     - 3, 3, then 0
+     - a few minutes
 
-The run had not reached the end of detailed routing, the final report or
-the GDS when this record was written, and no sign-off check has judged a
-routed database yet. Not yet
-measured on this run: extracted timing at every corner, clock latency and
-skew, clock wires by layer, DRC, LVS, antennas, IR drop and power.
+Detailed routing ended with no violation (``DRT-0198 Complete detail
+routing``), 609,213 um of wire and 708,691 vias.
 
-Routing congestion is not the problem here: the global route used 35% of
-the M2 to M4 tracks at most. The 66,579 cells (13,139 more than at
-placement, among them 7,200 hold buffers of the tree and 1,766 of the
-global-route repair) are what M2 must reach. Fewer hold buffers, from
-chains ordered by clock leaf and a better balanced tree, are the first
-thing to try before the next detailed route.
+The routed clock wires by layer, from ``scripts/clock_wires.py`` on
+``5_route.odb``::
+
+    clock_wires: 1150 trunk nets, 1380 leaf nets
+    clock_wires: layer   trunk (um)   leaf (um)
+    clock_wires: M2           493.0     12087.5
+    clock_wires: M3           754.7     18967.2
+    clock_wires: M4           704.4      5997.0
+    clock_wires: M5           991.8       901.7
+    clock_wires: M6          3572.0       323.1
+    clock_wires: M7          3975.3         4.6
+    clock_wires: trunk clknet_3_7__leaf_clk: 82.2 um below M6, pin access allows 15.0
+    CLOCKWIRES FAIL 190 trunk nets below M6 beyond pin access
+
+Of 10,491 um of trunk wire, 2,944 um lies on M2 to M5, so the global
+router's layer range for clock nets did not hold every trunk on M6 and M7
+through detailed routing. Most of the 190 nets are the short nets from a
+clock gate to the buffers below it.
+
+The final report, the GDS and the sign-off run had not started when this
+record was written, so extracted timing at every corner, clock latency and
+skew from the SPEF, DRC, LVS, IR drop and power are still unmeasured.

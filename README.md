@@ -28,7 +28,7 @@ does not exist yet.
 | Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +4.5 ps after the clock tree, 7,200 hold buffers | cts32d | 9d6b1e9 |
 | Clock tree skew | 80 ps | 226 ps on `clk`, 119 ps on `reg_clk` (placement parasitics) | cts32d | 9d6b1e9 |
 | Clock insertion delay | 350 ps | 561 ps on `clk` (placement parasitics) | cts32d | 9d6b1e9 |
-| Clock trunks on M6 and M7 | none below M6 beyond pin access | - (global routing holds non-leaf clock nets to M6 and M7) | | |
+| Clock trunks on M6 and M7 | none below M6 beyond pin access | 2,944 of 10,491 um of trunk wire below M6, 190 trunk nets beyond pin access | route32 | dbc41e7 |
 | Throughput | 100% | 100% (`FIGURE throughput_pct`) | `make function` | 2c7724d |
 | Enqueue latency | 6 cycles at most | 4 cycles | `make function` | 2c7724d |
 | Placed cells | about 50,000 | 53,440 without taps, at the smallest accepted `COMBINER_ENTRIES` (32) | place32 | 75223a2 |
@@ -39,7 +39,7 @@ does not exist yet.
 | Static IR drop | 2.5% per rail | - | | |
 | Line and branch coverage | 90% | 98.4% lines, 97.7% branches | `make function` | 2c7724d |
 | Mutants caught | signoff's bars | 96.7% of all, 90% of control (3 survivors, listed below) | `make function` | 2c7724d |
-| DRC, LVS, antennas | clean | 21,732 router violations after the first detailed-route pass, not yet finished (the kit has no antenna rules) | route32 | dbc41e7 |
+| DRC, LVS, antennas | clean | router: 0 violations after detailed routing; DRC and LVS not yet run (the kit has no antenna rules) | route32 | dbc41e7 |
 
 ## Status
 
@@ -67,9 +67,9 @@ Open:
   ordered by clock leaf) are in `runs/03-clock-tree.rst`.
 - Routing, GDS and the whole `signoff` run. The first routed pass routed
   globally with no overflow (setup +5.6 ps, hold +4.2 ps after its repair,
-  `runs/04-first-route.rst`); its detailed routing went from 21,732
-  violations after its first pass to 1,975 after its third, and had not
-  finished when this README was written.
+  `runs/04-first-route.rst`); its detailed routing ended with no
+  violation after seven passes. The final report, GDS and sign-off run had
+  not started when this README was written.
   The open items stand in `signoff/pending` with their figures.
 - RTL freeze has not been declared. The first routed pass has not yet shown
   whether the RTL needs a change.

@@ -15,4 +15,4 @@ Each run has a short record beside this table.
 | cts32c | 6fd60f1 | clock tree | 65,568 | 0 (+6.8) | 0 | -1.5 | - | - | - | [03](03-clock-tree.rst) |
 | cts32d | 9d6b1e9 | clock tree | 63,946 | 0 (+21.7) | 0 | +4.5 | - | - | - | [03](03-clock-tree.rst) |
 | cts32e | 9d6b1e9 with gates of 16 | clock tree, stopped before repair | - | -150.6 | - | -141.3 | - | - | - | [03](03-clock-tree.rst) |
-| route32 | dbc41e7 | first detailed-route pass | 66,579 | 0 (+5.6) | 0 | +4.2 | 0 | 21,732 (first pass) | - | [04](04-first-route.rst) |
+| route32 | dbc41e7 | detailed route | 66,579 | 0 (+5.6, global route) | 0 | +4.2 (global route) | 0 | 0 (router) | - | [04](04-first-route.rst) |
