@@ -112,6 +112,21 @@ router's layer range for clock nets did not hold every trunk on M6 and M7
 through detailed routing. Most of the 190 nets are the short nets from a
 clock gate to the buffers below it.
 
-The final report, the GDS and the sign-off run had not started when this
-record was written, so extracted timing at every corner, clock latency and
-skew from the SPEF, DRC, LVS, IR drop and power are still unmeasured.
+The final report then wrote ``6_final.odb`` and its SPEF. The flow's own
+static drop analysis read a worst drop of 10.5 mV on VDD and 10.3 mV on
+VSS (about 1.6% of 0.63 V), with power from the flow's defaults, not from
+the sign-off workload. ``scripts/clock_report.tcl`` on the extracted
+parasitics read::
+
+    CLOCK FAIL slow    clk     latency   314.9 to   581.6 ps (limit 350), skew  266.7 ps (limit 80)
+    CLOCK FAIL slow    reg_clk latency    79.8 to   199.0 ps (limit 350), skew  119.2 ps (limit 80)
+    CLOCK FAIL typical clk     latency   220.6 to   425.1 ps (limit 350), skew  204.4 ps (limit 80)
+    CLOCK FAIL typical reg_clk latency    54.9 to   137.6 ps (limit 350), skew   82.6 ps (limit 80)
+    CLOCK FAIL fast    clk     latency   174.9 to   348.6 ps (limit 350), skew  173.7 ps (limit 80)
+    CLOCK pass fast    reg_clk latency    43.2 to   107.8 ps (limit 350), skew   64.6 ps (limit 80)
+
+The latest pin at every corner is a pending word of the interrupt
+generator in the northwest, and the earliest a completion-half register of
+the queue state. The GDS and the sign-off run had not finished when this
+record was written, so extracted slack in every mode, DRC, LVS, sign-off's
+IR drop and power are still unmeasured.

@@ -26,8 +26,8 @@ does not exist yet.
 | Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +21.7 ps after the clock tree and its repair, placement parasitics | cts32d | 9d6b1e9 |
 | Placed setup, scan, clock gates, OCV and uncertainty in | within 56 ps of met | +41.6 ps (ideal clocks) | place32 | 75223a2 |
 | Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +4.5 ps after the clock tree, 7,200 hold buffers | cts32d | 9d6b1e9 |
-| Clock tree skew | 80 ps | 226 ps on `clk`, 119 ps on `reg_clk` (placement parasitics) | cts32d | 9d6b1e9 |
-| Clock insertion delay | 350 ps | 561 ps on `clk` (placement parasitics) | cts32d | 9d6b1e9 |
+| Clock tree skew | 80 ps | 266.7 ps on `clk` and 119.2 ps on `reg_clk` at SS, 173.7 and 64.6 ps at FF (extracted) | route32 | dbc41e7 |
+| Clock insertion delay | 350 ps | 581.6 ps on `clk` at SS, 348.6 ps at FF (extracted) | route32 | dbc41e7 |
 | Clock trunks on M6 and M7 | none below M6 beyond pin access | 2,944 of 10,491 um of trunk wire below M6, 190 trunk nets beyond pin access | route32 | dbc41e7 |
 | Throughput | 100% | 100% (`FIGURE throughput_pct`) | `make function` | 2c7724d |
 | Enqueue latency | 6 cycles at most | 4 cycles | `make function` | 2c7724d |
@@ -36,7 +36,7 @@ does not exist yet.
 | Outline | rectangle, 1.25:1 | core 165.294 x 206.550 um (1.2496:1), die 167.454 x 208.710 um | place32 | 75223a2 |
 | Starting utilization | 52% | 52.14% | place32 | 75223a2 |
 | Signal layers | M1 to M7, M8 and M9 for power | no signal shape above M7 after placement | place32 | 75223a2 |
-| Static IR drop | 2.5% per rail | - | | |
+| Static IR drop | 2.5% per rail | about 1.6% on VDD and VSS by the flow's own analysis with its default power; not yet by sign-off | route32 | dbc41e7 |
 | Line and branch coverage | 90% | 98.4% lines, 97.7% branches | `make function` | 2c7724d |
 | Mutants caught | signoff's bars | 96.7% of all, 90% of control (3 survivors, listed below) | `make function` | 2c7724d |
 | DRC, LVS, antennas | clean | router: 0 violations after detailed routing; DRC and LVS not yet run (the kit has no antenna rules) | route32 | dbc41e7 |
@@ -68,8 +68,8 @@ Open:
 - Routing, GDS and the whole `signoff` run. The first routed pass routed
   globally with no overflow (setup +5.6 ps, hold +4.2 ps after its repair,
   `runs/04-first-route.rst`); its detailed routing ended with no
-  violation after seven passes. The final report, GDS and sign-off run had
-  not started when this README was written.
+  violation after seven passes, and the final report was written. The GDS
+  and the sign-off run had not finished when this README was written.
   The open items stand in `signoff/pending` with their figures.
 - RTL freeze has not been declared. The first routed pass has not yet shown
   whether the RTL needs a change.
