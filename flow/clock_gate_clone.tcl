@@ -1,23 +1,25 @@
 # Clock gate cloning
 
-# Split each clock gate that drives more than CLOCK_GATE_FANOUT registers into clones, one for each
-# cluster of nearby registers, placed at the cluster's centre. The gates then sit one level above their
-# registers, as the leaf buffers of the free tree do, and the gated and free branches come out equally
-# deep. Each clone takes the same clock, enable and test enable as its original.
+# Split each clock gate that drives more than CLOCK_GATE_FANOUT registers, or spreads them wider than
+# CLOCK_GATE_SPAN, into clones, one for each cluster of nearby registers, placed at the cluster's centre.
+# The gates then sit one level above their registers, as the leaf buffers of the free tree do, and the
+# gated and free branches come out equally deep. Each clone takes the same clock, enable and test enable
+# as its original. A gate that is not split moves to the centre of its registers too, so that its weak
+# output does not drive a long wire to the root of its subtree.
 
-proc cluster_split {members limit} {
-  if {[llength $members] <= $limit} {
-    return [list $members]
-  }
+proc cluster_split {members limit span} {
   set xs [lmap member $members {lindex $member 1}]
   set ys [lmap member $members {lindex $member 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= $limit && max($width, $height) <= $span} {
+    return [list $members]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $members]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [cluster_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [cluster_split [lrange $sorted $half end] $limit]]
+  return [concat [cluster_split [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [cluster_split [lrange $sorted $half end] $limit $span]]
 }
 
 proc cluster_centre {members} {
@@ -32,6 +34,7 @@ proc cluster_centre {members} {
 
 set block [ord::get_db_block]
 set limit $::env(CLOCK_GATE_FANOUT)
+set span [expr {round($::env(CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -50,11 +53,13 @@ foreach gate $gates {
       lappend members [list $iterm $x $y]
     }
   }
-  if {[llength $members] <= $limit} continue
-  incr split
+  if {[llength $members] == 0} continue
+  set clusters [cluster_split $members $limit $span]
+  if {[llength $clusters] > 1} {
+    incr split
+  }
 
   # Keep the first cluster on the original gate and give each other cluster a clone
-  set clusters [cluster_split $members $limit]
   set index 0
   foreach cluster $clusters {
     if {$index == 0} {
@@ -77,9 +82,13 @@ foreach gate $gates {
     incr index
   }
 }
-puts "clock_gate_clone: $split of [llength $gates] clock gates split into clusters of at most $limit registers, $clones clones added"
+puts "clock_gate_clone: $split of [llength $gates] clock gates split into clusters of at most $limit registers\
+  and $::env(CLOCK_GATE_SPAN) um, $clones clones added"
 
 # Legalize the clones and buffer the enables, which now reach several gates
+# The flow applies its list of barred cells only after this hook, and without it the repair strung
+# chains of weak hold cells along the enable nets.
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 estimate_parasitics -placement
 repair_design_helper

@@ -2,13 +2,16 @@
 
 # Build the tree of BUFx12 without padding it for the insertion delay of the clock gates' subtrees,
 # which placed chains of delay buffers ahead of the free registers.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list BUFx12_ASAP7_75t_L \
+export CTS_ARGS = -sink_clustering_enable -no_insertion_delay -buf_list BUFx12_ASAP7_75t_L \
 	-distance_between_buffers 60 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # Trunks down to the last buffer level stay on M6 and M7.
 export MIN_CLK_ROUTING_LAYER = M6
 
+# A gate's registers are split into clusters of at most 32 within 20 um, since a wider leaf net routed
+# on M2 and M3 reached 140 ps of slew.
 export CLOCK_GATE_FANOUT = 32
+export CLOCK_GATE_SPAN = 20
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SIOV_SDC = $(SDC_FILE)

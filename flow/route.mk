@@ -3,3 +3,8 @@
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+
+# Repair slew and capacitance against tighter limits at global routing, since detailed routing detours
+# raised the slew of some nets by more than 50 ps over the global-route estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
