@@ -1,11 +1,10 @@
 # Clock gate cloning
 
-# Split each clock gate that drives more than CLOCK_GATE_FANOUT registers, or spreads them wider than
-# CLOCK_GATE_SPAN, into clones, one for each cluster of nearby registers, placed at the cluster's centre.
+# Split each clock gate that drives more than CLOCK_GATE_FANOUT registers into clones, one for each
+# cluster of at most that many registers within CLOCK_GATE_SPAN, placed at the cluster's centre.
 # The gates then sit one level above their registers, as the leaf buffers of the free tree do, and the
 # gated and free branches come out equally deep. Each clone takes the same clock, enable and test enable
-# as its original. A gate that is not split moves to the centre of its registers too, so that its weak
-# output does not drive a long wire to the root of its subtree.
+# as its original.
 
 proc cluster_split {members limit span} {
   set xs [lmap member $members {lindex $member 1}]
@@ -53,11 +52,9 @@ foreach gate $gates {
       lappend members [list $iterm $x $y]
     }
   }
-  if {[llength $members] == 0} continue
+  if {[llength $members] <= $limit} continue
   set clusters [cluster_split $members $limit $span]
-  if {[llength $clusters] > 1} {
-    incr split
-  }
+  incr split
 
   # Keep the first cluster on the original gate and give each other cluster a clone
   set index 0
@@ -84,6 +81,15 @@ foreach gate $gates {
 }
 puts "clock_gate_clone: $split of [llength $gates] clock gates split into clusters of at most $limit registers\
   and $::env(CLOCK_GATE_SPAN) um, $clones clones added"
+
+# Give every gate the drive of a clock buffer, since a gate that is not split drives a long wire to
+# the root of its subtree
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
 
 # Legalize the clones and buffer the enables, which now reach several gates
 # The flow applies its list of barred cells only after this hook, and without it the repair strung

@@ -10,11 +10,12 @@ events into MSI writes. Software reaches every table through a four-phase
 register port on its own clock. The block is implemented flat on ASAP7 at
 900 MHz with the long-life grade applied, with fourteen SRAM macros.
 
-![Placed siov_engine](runs/02-first-placement.png)
+![Routed siov_engine](runs/05-first-signoff.png)
 
-The placed block at 32 combiner entries (run `place32`): macros in brown,
-standard-cell density in blue, pins in red. The clock enters at the southwest
-corner.
+The routed block at 32 combiner entries (run `route32`): macros in brown,
+standard-cell density in blue. The clock enters at the southwest corner.
+The block is not signed off. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -23,23 +24,28 @@ does not exist yet.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +21.7 ps after the clock tree and its repair, placement parasitics | cts32d | 9d6b1e9 |
-| Placed setup, scan, clock gates, OCV and uncertainty in | within 56 ps of met | +41.6 ps (ideal clocks) | place32 | 75223a2 |
-| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +4.5 ps after the clock tree, 7,200 hold buffers | cts32d | 9d6b1e9 |
+| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +11.8 ps in `func`, extracted, sign-off | route32 | dbc41e7 |
+| Setup in `shift`, 100 MHz | setup slack >= 0 | +4,493 ps, extracted, sign-off | route32 | dbc41e7 |
+| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +2.3 ps at SS, -4.8 ps at FF on 8 SRAM write-data endpoints, extracted, sign-off | route32 | dbc41e7 |
+| Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | 222 pins over at SS, worst 157.4 ps, sign-off | route32 | dbc41e7 |
+| Port budgets, skew at port registers | within 5% of the period of the mean arrival | 105 of 2,166 `clk` port registers over at SS, worst 111.1 ps, sign-off | route32 | dbc41e7 |
 | Clock tree skew | 80 ps | 266.7 ps on `clk` and 119.2 ps on `reg_clk` at SS, 173.7 and 64.6 ps at FF (extracted) | route32 | dbc41e7 |
 | Clock insertion delay | 350 ps | 581.6 ps on `clk` at SS, 348.6 ps at FF (extracted) | route32 | dbc41e7 |
 | Clock trunks on M6 and M7 | none below M6 beyond pin access | 2,944 of 10,491 um of trunk wire below M6, 190 trunk nets beyond pin access | route32 | dbc41e7 |
 | Throughput | 100% | 100% (`FIGURE throughput_pct`) | `make function` | 2c7724d |
 | Enqueue latency | 6 cycles at most | 4 cycles | `make function` | 2c7724d |
-| Placed cells | about 50,000 | 53,440 without taps, at the smallest accepted `COMBINER_ENTRIES` (32) | place32 | 75223a2 |
-| SLVT share of cells | 25% at most | 3.15% | place32 | 75223a2 |
+| Placed cells | about 50,000 | 53,440 without taps after placement, 66,579 routed, at the smallest accepted `COMBINER_ENTRIES` (32) | route32 | dbc41e7 |
+| SLVT share of cells | 25% at most | 3.34% of the routed cells | route32 | dbc41e7 |
 | Outline | rectangle, 1.25:1 | core 165.294 x 206.550 um (1.2496:1), die 167.454 x 208.710 um | place32 | 75223a2 |
 | Starting utilization | 52% | 52.14% | place32 | 75223a2 |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal shape above M7 after placement | place32 | 75223a2 |
-| Static IR drop | 2.5% per rail | about 1.6% on VDD and VSS by the flow's own analysis with its default power; not yet by sign-off | route32 | dbc41e7 |
-| Line and branch coverage | 90% | 98.4% lines, 97.7% branches | `make function` | 2c7724d |
-| Mutants caught | signoff's bars | 96.7% of all, 90% of control (3 survivors, listed below) | `make function` | 2c7724d |
-| DRC, LVS, antennas | clean | router: 0 violations after detailed routing; DRC and LVS not yet run (the kit has no antenna rules) | route32 | dbc41e7 |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (sign-off routing check) | route32 | dbc41e7 |
+| Static IR drop | 2.5% per rail | 1.80% (12.6 mV), sign-off, with the SRAMs' Liberty power only | route32 | dbc41e7 |
+| Line and branch coverage | 90% | 98.4% lines, 97.7% branches | route32 sign-off | aef5f4e |
+| Mutants caught | signoff's bars | 96.7% of all, 90% of control (3 survivors, listed below) | route32 sign-off | aef5f4e |
+| Gate-level simulation | every bench run on both netlists | 18 of 18 | route32 sign-off | aef5f4e |
+| Equivalence, RTL match, crossings | pass | pass (RTL match after the merged registers were listed) | route32 sign-off | f446fef |
+| DRC, LVS, antennas | clean | router 0 violations; the kit's DRC deck passes; LVS traced (no deck in the kit); the kit has no antenna rules | route32 sign-off | aef5f4e |
+| Scan shift, every chain | pass | 16 of 16 chains on the routed netlist | route32 | dbc41e7 |
 
 ## Status
 
@@ -58,21 +64,31 @@ Closed:
 - CI (`.ci/run`), green on a clean checkout with an empty HOME: 42 minutes
   at commit 944eb18 and 59 minutes at commit 0a5c3af, with a detailed route
   running beside it. Placement is most of it.
+- The first full pass (`route32`): routing with no router violation, GDS,
+  and every group of `signoff` on the routed block
+  (`runs/05-first-signoff.rst`). These checks pass on it: lock, design,
+  bench, coverage, mutants, gate-level simulation, size, structure,
+  equivalence, RTL match, crossings, placement, macros, grid, routing,
+  power, IR drop, DRC, LVS, corners, parasitics, SDC, constrained paths and
+  exceptions. The scan shift passes all 16 chains on the routed netlist.
+- RTL freeze. The RTL is frozen at commit fb0aa2f, its last change. The
+  first full pass called for no RTL change: the two logic checks that
+  failed were settled in the sign-off configuration (the MSI header's fixed
+  bits and the registers that synthesis merged).
 
 Open:
-- Clock tree. Skew and insertion delay are far over their targets. Cloning
-  the wide clock gates into leaf clusters let the hold repair meet its
-  margin with 7,200 buffers, most of them on shift paths. The next changes
-  (a root buffer at the pin, a shorter branch to the northwest, chains
-  ordered by clock leaf) are in `runs/03-clock-tree.rst`.
-- Routing, GDS and the whole `signoff` run. The first routed pass routed
-  globally with no overflow (setup +5.6 ps, hold +4.2 ps after its repair,
-  `runs/04-first-route.rst`); its detailed routing ended with no
-  violation after seven passes, and the final report was written. The GDS
-  and the sign-off run had not finished when this README was written.
-  The open items stand in `signoff/pending` with their figures.
-- RTL freeze has not been declared. The first routed pass has not yet shown
-  whether the RTL needs a change.
+- Clock tree. Skew and insertion delay are far over their targets, and
+  105 port registers miss the port-skew bar at SS. The root wire has been
+  shortened by 67 ps and the SRAMs now hang on the register tree
+  (`runs/06-clock-root.rst`). The pending words of the interrupt generator
+  in the northwest still come last, because each word's gate drives a long
+  wire to its subtree. A tree with stronger gates is being built.
+- Hold at the fast corner misses by 4.8 ps on 8 SRAM write-data endpoints,
+  and 222 pins exceed the 100 ps slew limit at SS. Both come from the
+  difference between global-route and extracted parasitics. A repair on
+  the routed database with extracted parasitics is the next step.
+- No single recorded run of every check exists yet (`runs/signoff.csv`).
+  The first pass ran the six groups side by side.
 - Three mutants survive. Two (`siov_reg_front.sv` lines 72 and 93) only
   change how soon the register front end takes the next access after a
   withdrawn request or a closed handshake, which no specified figure bounds.

@@ -16,3 +16,10 @@ Each run has a short record beside this table.
 | cts32d | 9d6b1e9 | clock tree | 63,946 | 0 (+21.7) | 0 | +4.5 | - | - | - | [03](03-clock-tree.rst) |
 | cts32e | 9d6b1e9 with gates of 16 | clock tree, stopped before repair | - | -150.6 | - | -141.3 | - | - | - | [03](03-clock-tree.rst) |
 | route32 | dbc41e7 | detailed route | 66,579 | 0 (+5.6, global route) | 0 | +4.2 (global route) | 0 | 0 (router) | - | [04](04-first-route.rst) |
+| route32 sign-off | dbc41e7, configuration aef5f4e | GDS and every sign-off group | 66,579 | 0 (+11.8, extracted) | 0 | -4.8 (extracted, 8 endpoints) | 0 | 0 (router), deck pass | 10,726 | [05](05-first-signoff.rst) |
+| cts32f | f446fef (partly) | clock tree | - | 0 (+16.4) | 0 | -15.4 | - | - | - | [06](06-clock-root.rst) |
+| cts32g | f446fef (partly) | clock tree | - | 0 (+5.6) | 0 | +4.2 | - | - | - | [06](06-clock-root.rst) |
+| cts32h | f446fef (partly) | clock tree, stopped | - | - | - | - | - | - | - | [06](06-clock-root.rst) |
+| cts32i | f446fef (partly) | clock tree | - | 0 (+18.6) | 0 | +5.5 | - | - | - | [06](06-clock-root.rst) |
+| cts32j | f446fef | clock tree, stopped before repair | - | -328.2 | - | -113.6 | - | - | - | [06](06-clock-root.rst) |
+| cts32k | f446fef with ICGx4, every gate split within 40 um | clock tree, stopped before repair | - | -269.6 | - | -120.3 | - | - | - | [06](06-clock-root.rst) |
