@@ -105,7 +105,58 @@ Two ways of shortening that wire were tried on the tree of ``cts32i``:
 
 Splitting a 32-register gate only moves the long wire from the gated
 clock, which the tree builder buffers with BUFx12, to the enable, which
-the repair buffers with BUFx2. The flow now splits only the gates with
-more than 32 registers, into clusters within 40 um (the leaf diameter of
-the tree builder), and gives every gate an ICGx4 to drive the wire to its
-subtree. That tree is being built on the placement of ``place32b``.
+the repair buffers with BUFx2. The flow (commit 80baae3) therefore splits
+only the gates with more than 32 registers, into clusters within 40 um (the
+leaf diameter of the tree builder), and gives every gate an ICGx4 to drive
+the wire to its subtree. ``cts32l`` built that tree on a fresh placement
+(``make route BUILD=build/flow-full NUM_CORES=8``, byte for byte the
+placement of ``place32``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``clk`` latency (ps)
+     - Skew (ps)
+     - Setup, hold before repair (ps)
+     - Setup, hold after repair (ps)
+     - ``hold*`` cells
+   * - ``cts32d``
+     - 334.6 to 560.6
+     - 226.0
+     - +21.6, -113.5
+     - +21.7, +4.5
+     - 7,200
+   * - ``cts32l``
+     - 255.6 to 506.8
+     - 251.2
+     - -12.2, -153.8
+     - +12.5, +6.3
+     - 7,955
+   * - ``cts32m``
+     - 269.5 to 481.5 (before repair)
+     - 212.1
+     - -2.7, -109.7
+     - see below
+     - see below
+
+The ICGx4 of a pending word now takes 61 ps instead of 125 ps, and the
+latest arrival fell by 54 ps, but the earliest fell further, so the skew
+did not improve. Every gated register is still reached through a leaf
+buffer of the main tree, its gate and two more buffer levels that the tree
+builder puts below every gate, about 150 ps more than a free register.
+
+``cts32m`` (a worktree of 80baae3 with one change in ``flow/cts_pre.tcl``
+and ICGx5 gates) asked the tree builder for trees only on the two root nets
+and below the 39 gates whose registers are more than 32 or spread wider
+than 40 um (``-clk_nets``). Every other gate, the clones included, drives
+its registers directly, the way a leaf buffer does. The tree builder takes
+the names literally, so they are passed without Tcl quoting: a name with
+brackets, quoted, stopped it with ``CTS-0056``. Before repair it had 2,229
+fewer cells than ``cts32l``, and the spread of arrivals and the hold misses
+were both smaller. The pending words, whose gates keep their subtrees, are
+still the latest registers.
+
+Not measured yet: any of these trees with extracted parasitics, the
+clock-wire layers of any routed tree after ``route32``, and the scan shift
+on any of them.

@@ -79,10 +79,13 @@ Closed:
 Open:
 - Clock tree. Skew and insertion delay are far over their targets, and
   105 port registers miss the port-skew bar at SS. The root wire has been
-  shortened by 67 ps and the SRAMs now hang on the register tree
-  (`runs/06-clock-root.rst`). The pending words of the interrupt generator
-  in the northwest still come last, because each word's gate drives a long
-  wire to its subtree. A tree with stronger gates is being built.
+  shortened by 67 ps, the SRAMs now hang on the register tree and every
+  clock gate has the drive of an ICGx4, which brought the latest arrival
+  down from 561 to 507 ps before routing (`runs/06-clock-root.rst`, run
+  `cts32l`). Gated registers still arrive about 150 ps after free ones,
+  because the tree builder puts two buffer levels below every gate. A tree
+  in which the gates drive their registers directly (`cts32m`) is the next
+  step.
 - Hold at the fast corner misses by 4.8 ps on 8 SRAM write-data endpoints,
   and 222 pins exceed the 100 ps slew limit at SS. Both come from the
   difference between global-route and extracted parasitics. A repair on
