@@ -157,6 +157,42 @@ fewer cells than ``cts32l``, and the spread of arrivals and the hold misses
 were both smaller. The pending words, whose gates keep their subtrees, are
 still the latest registers.
 
+After repair the tree of ``cts32m`` read -2.7 ps of setup and +6.3 ps of
+hold at placement with 5,979 ``hold*`` cells (7,955 in ``cts32l``), and
+its global route had no overflow (setup +6.1 ps, hold +3.9 ps, 70,154
+cells, 708,178 um of wire). But 966 register clock pins then missed the
+100 ps slew limit, up to 232.9 ps at the combiner's entries, because an
+ICGx5 cannot drive 32 registers spread over 40 um, whereas the BUFx12 leaves of ``cts32l``
+left 76 pins over, by 1 ps at most. ``cts32m`` was therefore not taken
+into the flow. Gates that drive their registers directly need clusters
+of about 12 registers, or a leaf buffer each, which brings back one of the
+two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - ``cts32l``
+     - ``cts32m``
+   * - Overflow
+     - 0
+     - 0
+   * - Setup, hold after repair (ps)
+     - +7.1, +3.9
+     - +6.1, +3.9
+   * - Hold buffers added at global route
+     - 1,775
+     - 2,357
+   * - Standard cells, taps included
+     - 73,530
+     - 70,154
+   * - Pins over the slew limit
+     - 76
+     - 1,020
+   * - Wire length (um)
+     - 720,677
+     - 708,178
+
 Not measured yet: any of these trees with extracted parasitics, the
 clock-wire layers of any routed tree after ``route32``, and the scan shift
 on any of them.

@@ -62,8 +62,8 @@ Closed:
   floorplan and scan targets by `make check-floorplan`.
 - The crossings check of `signoff`, on the synthesized netlist.
 - CI (`.ci/run`), green on a clean checkout with an empty HOME: 42 minutes
-  at commit 944eb18 and 59 minutes at commit 0a5c3af, with a detailed route
-  running beside it. Placement is most of it.
+  at commit 944eb18, 59 minutes at commit 0a5c3af and 53 minutes at commit
+  80baae3, each with flow runs beside it. Placement is most of it.
 - The first full pass (`route32`): routing with no router violation, GDS,
   and every group of `signoff` on the routed block
   (`runs/05-first-signoff.rst`). These checks pass on it: lock, design,
@@ -84,8 +84,9 @@ Open:
   down from 561 to 507 ps before routing (`runs/06-clock-root.rst`, run
   `cts32l`). Gated registers still arrive about 150 ps after free ones,
   because the tree builder puts two buffer levels below every gate. A tree
-  in which the gates drive their registers directly (`cts32m`) is the next
-  step.
+  in which the gates drive their registers directly (`cts32m`) cut the
+  spread to 212 ps but left 966 register clock pins over the slew limit,
+  so smaller clusters behind each gate are the next step.
 - Hold at the fast corner misses by 4.8 ps on 8 SRAM write-data endpoints,
   and 222 pins exceed the 100 ps slew limit at SS. Both come from the
   difference between global-route and extracted parasitics. A repair on

@@ -23,5 +23,5 @@ Each run has a short record beside this table.
 | cts32i | f446fef (partly) | clock tree | - | 0 (+18.6) | 0 | +5.5 | - | - | - | [06](06-clock-root.rst) |
 | cts32j | f446fef | clock tree, stopped before repair | - | -328.2 | - | -113.6 | - | - | - | [06](06-clock-root.rst) |
 | cts32k | f446fef with ICGx4, every gate split within 40 um | clock tree, stopped before repair | - | -269.6 | - | -120.3 | - | - | - | [06](06-clock-root.rst) |
-| cts32l | 80baae3 | clock tree | 71,176 | 0 (+12.5) | 0 | +6.3 | - | - | - | [06](06-clock-root.rst) |
-| cts32m | 80baae3 with gates driving their registers | clock tree, before repair | 60,993 | -2.7 | - | -109.7 | - | - | - | [06](06-clock-root.rst) |
+| cts32l | 80baae3 | global route, then detailed route | 67,804 | 0 (+7.1) | 0 | +3.9 | 0 | - | 11,077 | [06](06-clock-root.rst) |
+| cts32m | 80baae3 with gates driving their registers | global route | 64,428 | 0 (+6.1) | 0 | +3.9 | 0 | - | 10,520 | [06](06-clock-root.rst) |
