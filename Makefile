@@ -101,6 +101,25 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	$(ORFS) do-finish do-gds
 
+# Slew, capacitance and hold repair of the routed block, with only the changed nets rerouted
+ECO_RESULTS = $(WORK_HOME)/results/asap7/siov_engine/eco
+ECO_LOGS = $(WORK_HOME)/logs/asap7/siov_engine/eco
+STAGE_INPUTS_eco = flow/eco.tcl flow/final_pre.tcl constraints/siov_engine.sdc
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$@ ECO_SLOW_LIBS="$(GRADED_LIBS)" \
+		ECO_FAST_LIBS="$(KIT_FAST_LIBS) $(MACRO_LIBS)" ECO_DONT_USE="$(DONT_USE_CELLS)" \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
+
+# The final report reads 6_1_fill.odb and .sdc of its variant, and nothing copies the constraints on.
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # Layout picture of the latest stage, for runs/ and the README
 PICTURE_STAGE ?= 3_place
 
