@@ -168,7 +168,8 @@ test-clock-report: $(CLOCK_ODB)
 
 # Everything from a clean checkout to GDS, the sign-off command and the own checks
 signoff: final
-	-signoff run signoff/siov_engine.toml --out build/signoff-full | tee $(WORK_HOME)/signoff.log
+	-signoff run signoff/siov_engine.toml -D results=$(BUILD)/results/asap7/siov_engine/base -D grade=$(BUILD)/grade \
+		--record --out build/signoff-full | tee $(WORK_HOME)/signoff.log
 	-$(MAKE) --no-print-directory check-floorplan check-slvt fourstate clock-report test-clock-report \
 		scan-shift test-scan-shift CHECK_SLVT_DESIGN=$(RESULTS)/6_final.odb SCAN_NETLIST=$(RESULTS)/6_final.odb 2>&1 \
 		| tee $(WORK_HOME)/own-checks.log
