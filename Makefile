@@ -148,10 +148,10 @@ CLOCK_REPORT = CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scrip
 
 clock-report: $(CLOCK_ODB)
 	mkdir -p $(WORK_HOME)/clock
-	status=0; for corner in slow typical fast; do \
-		CLOCK_CORNER=$$corner CLOCK_LIBS="$(CLOCK_LIBS_$${corner})" $(CLOCK_REPORT) > $(WORK_HOME)/clock/$$corner.log 2>&1 || status=1; \
-		grep -E "^(CLOCK|     )" $(WORK_HOME)/clock/$$corner.log; \
-	done; \
+	status=0; \
+	$(foreach corner,slow typical fast,\
+		CLOCK_CORNER=$(corner) CLOCK_LIBS="$(CLOCK_LIBS_$(corner))" $(CLOCK_REPORT) > $(WORK_HOME)/clock/$(corner).log 2>&1 || status=1; \
+		grep -E "^(CLOCK|     )" $(WORK_HOME)/clock/$(corner).log;) \
 	openroad -python -exit -no_splash scripts/clock_wires.py $(CLOCK_ODB) 2>&1 | grep -E "^(clock_wires|CLOCKWIRES)" \
 		| tee $(WORK_HOME)/clock/wires.log; \
 	grep -q "^CLOCKWIRES PASS" $(WORK_HOME)/clock/wires.log || status=1; \

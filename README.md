@@ -24,18 +24,18 @@ does not exist yet.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +11.8 ps in `func`, extracted, sign-off | route32 | dbc41e7 |
-| Setup in `shift`, 100 MHz | setup slack >= 0 | +4,493 ps, extracted, sign-off | route32 | dbc41e7 |
-| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +2.3 ps at SS, -4.8 ps at FF on 8 SRAM write-data endpoints, extracted, sign-off | route32 | dbc41e7 |
-| Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | 222 pins over at SS, worst 157.4 ps, sign-off | route32 | dbc41e7 |
+| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +25.0 ps in `func`, extracted, sign-off (+11.8 ps in route32) | route32l | 80baae3 |
+| Setup in `shift`, 100 MHz | setup slack >= 0 | +4,474 ps, extracted, sign-off | route32l | 80baae3 |
+| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +10.8 ps at SS, -8.9 ps at FF on 10 shift endpoints, extracted, sign-off (route32: -4.8 ps on 8) | route32l | 80baae3 |
+| Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | 60 pins over at SS, worst 190.7 ps on a clock net, sign-off (route32: 222) | route32l | 80baae3 |
 | Port budgets, skew at port registers | within 5% of the period of the mean arrival | 105 of 2,166 `clk` port registers over at SS, worst 111.1 ps, sign-off | route32 | dbc41e7 |
-| Clock tree skew | 80 ps | 266.7 ps on `clk` and 119.2 ps on `reg_clk` at SS, 173.7 and 64.6 ps at FF (extracted) | route32 | dbc41e7 |
-| Clock insertion delay | 350 ps | 581.6 ps on `clk` at SS, 348.6 ps at FF (extracted) | route32 | dbc41e7 |
+| Clock tree skew | 80 ps | 266.7 ps on `clk` and 119.2 ps on `reg_clk` at SS, 173.7 and 64.6 ps at FF (extracted); 323.3 ps on `clk` at SS in route32l | route32 | dbc41e7 |
+| Clock insertion delay | 350 ps | 564.2 ps on `clk` at SS, 344.9 ps at FF (extracted; route32: 581.6 ps) | route32l | 80baae3 |
 | Clock trunks on M6 and M7 | none below M6 beyond pin access | 2,944 of 10,491 um of trunk wire below M6, 190 trunk nets beyond pin access | route32 | dbc41e7 |
 | Throughput | 100% | 100% (`FIGURE throughput_pct`) | `make function` | 2c7724d |
 | Enqueue latency | 6 cycles at most | 4 cycles | `make function` | 2c7724d |
 | Placed cells | about 50,000 | 53,440 without taps after placement, 66,579 routed, at the smallest accepted `COMBINER_ENTRIES` (32) | route32 | dbc41e7 |
-| SLVT share of cells | 25% at most | 3.34% of the routed cells | route32 | dbc41e7 |
+| SLVT share of cells | 25% at most | 3.45% of the routed cells | route32l | 80baae3 |
 | Outline | rectangle, 1.25:1 | core 165.294 x 206.550 um (1.2496:1), die 167.454 x 208.710 um | place32 | 75223a2 |
 | Starting utilization | 52% | 52.14% | place32 | 75223a2 |
 | Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (sign-off routing check) | route32 | dbc41e7 |
@@ -92,7 +92,11 @@ Open:
   difference between global-route and extracted parasitics. A repair on
   the routed database with extracted parasitics is the next step.
 - No single recorded run of every check exists yet (`runs/signoff.csv`).
-  The first pass ran the six groups side by side.
+  The first pass ran the six groups side by side. A second full pass from
+  an empty build folder (`route32l`, `runs/08-second-pass.rst`) routed
+  clean and passed every logic and function check that had finished; its
+  clock, routing, power, DRC and mutant checks were still running when
+  this README was written.
 - Three mutants survive. Two (`siov_reg_front.sv` lines 72 and 93) only
   change how soon the register front end takes the next access after a
   withdrawn request or a closed handshake, which no specified figure bounds.
