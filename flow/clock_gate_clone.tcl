@@ -1,7 +1,7 @@
 # Clock gate cloning
 
-# Split each clock gate that drives more than CLOCK_GATE_FANOUT registers into clones, one for each
-# cluster of at most that many registers within CLOCK_GATE_SPAN, placed at the cluster's centre.
+# Split each clock gate that drives more than CLOCK_GATE_SPLIT registers into clones, one for each
+# cluster of at most CLOCK_GATE_FANOUT registers within CLOCK_GATE_SPAN, placed at the cluster's centre.
 # The gates then sit one level above their registers, as the leaf buffers of the free tree do, and the
 # gated and free branches come out equally deep. Each clone takes the same clock, enable and test enable
 # as its original.
@@ -52,7 +52,7 @@ foreach gate $gates {
       lappend members [list $iterm $x $y]
     }
   }
-  if {[llength $members] <= $limit} continue
+  if {[llength $members] <= $::env(CLOCK_GATE_SPLIT)} continue
   set clusters [cluster_split $members $limit $span]
   incr split
 

@@ -8,11 +8,13 @@ export CTS_ARGS = -sink_clustering_enable -no_insertion_delay -buf_list BUFx12_A
 # Trunks down to the last buffer level stay on M6 and M7.
 export MIN_CLK_ROUTING_LAYER = M6
 
-# A gate's registers are split into clusters of at most 32 within 40 um, since a leaf net 60 um wide,
-# routed on M2 and M3, reached 140 ps of slew.
-export CLOCK_GATE_FANOUT = 32
-export CLOCK_GATE_SPAN = 40
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+# A gate with more than 32 registers is split into clusters of at most 12 within 20 um, and each clone
+# drives its cluster without a subtree. A leaf net 60 um wide on M2 and M3 reached 140 ps of slew, and an
+# ICGx5 driving 32 registers over 40 um reached 233 ps.
+export CLOCK_GATE_FANOUT = 12
+export CLOCK_GATE_SPLIT = 32
+export CLOCK_GATE_SPAN = 20
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SIOV_SDC = $(SDC_FILE)

@@ -95,3 +95,29 @@ puts "cts_pre: $sram_count SRAMs with $sram_pins clock pins given a clock buffer
 if {$sram_count != 14 || $sram_pins != 18} {
   error "cts_pre: expected 14 SRAMs with 18 clock pins (10 SRAMs with one, 4 register files with two)"
 }
+
+# Build trees only from the roots and below the gates whose registers are too many or too far apart
+# for the gate to drive them directly
+set span [expr {round($::env(CLOCK_GATE_SPAN) * $dbu)}]
+set tree_nets [list [$driven getName] [[[$block findBTerm reg_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $xs] > $::env(CLOCK_GATE_FANOUT) || max($width, $height) > $span} {
+    lappend tree_nets [$net getName]
+  }
+}
+# The tree builder splits the names at spaces and takes them literally, so they go in unquoted.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets { }]}"
+puts "cts_pre: trees on [llength $tree_nets] nets, the other gates drive their registers directly"

@@ -193,6 +193,18 @@ two levels.
      - 720,677
      - 708,178
 
+``cts32n`` keeps the direct drive of ``cts32m`` but with small clusters.
+Only gates with more than 32 registers are split, now into clusters of at
+most 12 registers within 20 um, each driven by its ICGx5 without a subtree.
+Every other gate keeps a subtree when its registers are more than 12 or
+spread wider than 20 um (66 gates), so the pending words keep their
+enables short. At placement it read 274.7 to 491.1 ps (216.3 ps of skew),
++12.3 ps of setup and +7.3 ps of hold after repair with 6,343 ``hold*``
+cells. Its global route had no overflow, setup +4.8 ps, hold +4.9 ps, 95
+pins over the slew limit by 1.2 ps at most, 71,356 cells with taps and
+713,034 um of wire. It is now the flow's tree, and it has not been routed
+in detail yet.
+
 Not measured yet: any of these trees with extracted parasitics, the
 clock-wire layers of any routed tree after ``route32``, and the scan shift
 on any of them.

@@ -83,10 +83,12 @@ Open:
   clock gate has the drive of an ICGx4, which brought the latest arrival
   down from 561 to 507 ps before routing (`runs/06-clock-root.rst`, run
   `cts32l`). Gated registers still arrive about 150 ps after free ones,
-  because the tree builder puts two buffer levels below every gate. A tree
-  in which the gates drive their registers directly (`cts32m`) cut the
-  spread to 212 ps but left 966 register clock pins over the slew limit,
-  so smaller clusters behind each gate are the next step.
+  because the tree builder puts two buffer levels below every gate. The
+  flow's tree is now `cts32n`: the clones of the wide gates drive clusters
+  of at most 12 registers directly, which gave 216 ps of skew at placement
+  and a global route with no overflow. It has not been routed in detail.
+  In the routed `route32l` the pending words' gate-to-subtree wires left
+  M6 and M7, and the extracted skew reads 323 ps.
 - Hold at the fast corner misses by 4.8 ps on 8 SRAM write-data endpoints,
   and 222 pins exceed the 100 ps slew limit at SS. Both come from the
   difference between global-route and extracted parasitics. A repair on
