@@ -89,10 +89,11 @@ Open:
   and a global route with no overflow. It has not been routed in detail.
   In the routed `route32l` the pending words' gate-to-subtree wires left
   M6 and M7, and the extracted skew reads 323 ps.
-- Hold at the fast corner misses by 4.8 ps on 8 SRAM write-data endpoints,
-  and 222 pins exceed the 100 ps slew limit at SS. Both come from the
-  difference between global-route and extracted parasitics. A repair on
-  the routed database with extracted parasitics is the next step.
+- Hold at the fast corner misses by 8.9 ps on 10 shift endpoints between
+  pending words, and 60 pins exceed the 100 ps slew limit at SS, most on
+  clock nets (`route32l`). The routed-block repair (`make eco`,
+  `runs/07-routed-repair.rst`) fixes such misses in its own timing, but
+  its reroute has not yet finished on this machine.
 - No single recorded run of every check exists yet (`runs/signoff.csv`).
   The first pass ran the six groups side by side. A second full pass from
   an empty build folder (`route32l`, `runs/08-second-pass.rst`) routed
