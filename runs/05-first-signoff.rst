@@ -137,8 +137,9 @@ and ``runs/06-clock-root.rst``): the earliest port registers are the
 queue state's completion port at 341 ps, against a mean of 452 ps.
 
 The macro power came only from the SRAM Liberty views, so power and drop
-are estimates. The configuration now adds the specification's 3 mW for each
-256x128 macro and 1.5 mW for each smaller one.
+are estimates. The configuration now also gives the specification's 3 mW
+for each 256x128 macro and 1.5 mW for each smaller one
+(``runs/08-second-pass.rst`` says what that changed).
 
 Own checks on the same database
 -------------------------------

@@ -8,8 +8,7 @@ of ``place32``, and the tree is ``cts32l`` (``runs/06-clock-root.rst``).
 The sign-off groups then ran side by side on its database with
 ``-D results=build/flow-full/results/asap7/siov_engine/base`` and the
 configuration of commit 004e263. The checks clocks, sdc, constrained,
-exceptions, macros, power, routing, ir, drc and mutants had not finished
-when this record was written.
+exceptions and drc had not finished when this record was written.
 
 .. image:: 08-second-pass.png
 
@@ -67,9 +66,13 @@ Sign-off
      - 2,944 of 10,491 um, 190 nets
      - 3,852 of 14,311 um, 213 nets
 
-These passed: design, bench, coverage, gatesim (18 of 18), size,
-structure, equiv, rtl, crossings, placement, grid, lvs, corners and
-parasitics. ``scripts/scan_shift.sh`` shifted through all 16 chains of the
+These passed: design, bench, coverage, mutants, gatesim (18 of 18), size,
+structure, equiv, rtl, crossings, placement, macros, grid, routing, power,
+ir, lvs, corners and parasitics. Power reads 88.7 mW, of which 72.4 mW is
+in the SRAMs by their Liberty views, and the static drop 1.80% (12.6 mV).
+The macro power that the configuration now gives did not change the SRAM
+figure, which is already above the 27 mW that the specification assumes
+for the fourteen macros. ``scripts/scan_shift.sh`` shifted through all 16 chains of the
 final netlist.
 
 The slew misses of the data nets are gone, and the 20% margin at global

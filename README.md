@@ -39,7 +39,7 @@ does not exist yet.
 | Outline | rectangle, 1.25:1 | core 165.294 x 206.550 um (1.2496:1), die 167.454 x 208.710 um | place32 | 75223a2 |
 | Starting utilization | 52% | 52.14% | place32 | 75223a2 |
 | Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (sign-off routing check) | route32 | dbc41e7 |
-| Static IR drop | 2.5% per rail | 1.80% (12.6 mV), sign-off, with the SRAMs' Liberty power only | route32 | dbc41e7 |
+| Static IR drop | 2.5% per rail | 1.80% (12.6 mV), sign-off, SRAM power from their Liberty views (72.4 mW) | route32l | 80baae3 |
 | Line and branch coverage | 90% | 98.4% lines, 97.7% branches | route32 sign-off | aef5f4e |
 | Mutants caught | signoff's bars | 96.7% of all, 90% of control (3 survivors, listed below) | route32 sign-off | aef5f4e |
 | Gate-level simulation | every bench run on both netlists | 18 of 18 | route32 sign-off | aef5f4e |
