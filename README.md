@@ -97,9 +97,9 @@ Open:
 - No single recorded run of every check exists yet (`runs/signoff.csv`).
   The first pass ran the six groups side by side. A second full pass from
   an empty build folder (`route32l`, `runs/08-second-pass.rst`) routed
-  clean and passed every logic and function check that had finished; its
-  clock, routing, power, DRC and mutant checks were still running when
-  this README was written.
+  clean and passed every logic, function and layout check and LVS; its
+  clocks, SDC, constrained-path, exception and DRC checks were still
+  running when this README was written.
 - Three mutants survive. Two (`siov_reg_front.sv` lines 72 and 93) only
   change how soon the register front end takes the next access after a
   withdrawn request or a closed handshake, which no specified figure bounds.
