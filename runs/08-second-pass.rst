@@ -7,8 +7,8 @@ Run ``route32l``: the flow of commit 80baae3 from an empty build folder,
 of ``place32``, and the tree is ``cts32l`` (``runs/06-clock-root.rst``).
 The sign-off groups then ran side by side on its database with
 ``-D results=build/flow-full/results/asap7/siov_engine/base`` and the
-configuration of commit 004e263. The checks clocks, sdc, constrained,
-exceptions and drc had not finished when this record was written.
+configuration of commit 004e263. The drc check had not finished when
+this record was written.
 
 .. image:: 08-second-pass.png
 
@@ -62,11 +62,14 @@ Sign-off
    * - ``clk`` skew at SS, TT, FF (ps)
      - 266.7, 204.4, 173.7
      - 323.3, 239.6, 198.9
+   * - Port registers over the port-skew bar at SS
+     - 105 of 2,166, worst 111.1 ps
+     - 69 of 2,166, worst 128.1 ps
    * - Trunk wire below M6
      - 2,944 of 10,491 um, 190 nets
      - 3,852 of 14,311 um, 213 nets
 
-These passed: design, bench, coverage, mutants, gatesim (18 of 18), size,
+These passed: sdc, constrained, exceptions, design, bench, coverage, mutants, gatesim (18 of 18), size,
 structure, equiv, rtl, crossings, placement, macros, grid, routing, power,
 ir, lvs, corners and parasitics. Power reads 88.7 mW, of which 72.4 mW is
 in the SRAMs by their Liberty views, and the static drop 1.80% (12.6 mV).

@@ -28,7 +28,7 @@ does not exist yet.
 | Setup in `shift`, 100 MHz | setup slack >= 0 | +4,474 ps, extracted, sign-off | route32l | 80baae3 |
 | Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +10.8 ps at SS, -8.9 ps at FF on 10 shift endpoints, extracted, sign-off (route32: -4.8 ps on 8) | route32l | 80baae3 |
 | Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | 60 pins over at SS, worst 190.7 ps on a clock net, sign-off (route32: 222) | route32l | 80baae3 |
-| Port budgets, skew at port registers | within 5% of the period of the mean arrival | 105 of 2,166 `clk` port registers over at SS, worst 111.1 ps, sign-off | route32 | dbc41e7 |
+| Port budgets, skew at port registers | within 5% of the period of the mean arrival | 69 of 2,166 `clk` port registers over at SS, worst 128.1 ps, sign-off (route32: 105) | route32l | 80baae3 |
 | Clock tree skew | 80 ps | 266.7 ps on `clk` and 119.2 ps on `reg_clk` at SS, 173.7 and 64.6 ps at FF (extracted); 323.3 ps on `clk` at SS in route32l | route32 | dbc41e7 |
 | Clock insertion delay | 350 ps | 564.2 ps on `clk` at SS, 344.9 ps at FF (extracted; route32: 581.6 ps) | route32l | 80baae3 |
 | Clock trunks on M6 and M7 | none below M6 beyond pin access | 2,944 of 10,491 um of trunk wire below M6, 190 trunk nets beyond pin access | route32 | dbc41e7 |
@@ -97,9 +97,9 @@ Open:
 - No single recorded run of every check exists yet (`runs/signoff.csv`).
   The first pass ran the six groups side by side. A second full pass from
   an empty build folder (`route32l`, `runs/08-second-pass.rst`) routed
-  clean and passed every logic, function and layout check and LVS; its
-  clocks, SDC, constrained-path, exception and DRC checks were still
-  running when this README was written.
+  clean and passed every logic, function and layout check, LVS, SDC,
+  constrained paths and exceptions. Its DRC check was still running when
+  this README was written.
 - Three mutants survive. Two (`siov_reg_front.sv` lines 72 and 93) only
   change how soon the register front end takes the next access after a
   withdrawn request or a closed handshake, which no specified figure bounds.
