@@ -78,7 +78,7 @@ Closed:
 
 Open:
 - Clock tree. Skew and insertion delay are far over their targets, and
-  105 port registers miss the port-skew bar at SS. The root wire has been
+  69 port registers miss the port-skew bar at SS (route32l). The root wire has been
   shortened by 67 ps, the SRAMs now hang on the register tree and every
   clock gate has the drive of an ICGx4, which brought the latest arrival
   down from 561 to 507 ps before routing (`runs/06-clock-root.rst`, run
