@@ -31,7 +31,7 @@ does not exist yet.
 | Port budgets, skew at port registers | within 5% of the period of the mean arrival | 69 of 2,166 `clk` port registers over at SS, worst 128.1 ps, sign-off (route32: 105) | route32l | 80baae3 |
 | Clock tree skew | 80 ps | 266.7 ps on `clk` and 119.2 ps on `reg_clk` at SS, 173.7 and 64.6 ps at FF (extracted); 323.3 ps on `clk` at SS in route32l | route32 | dbc41e7 |
 | Clock insertion delay | 350 ps | 564.2 ps on `clk` at SS, 344.9 ps at FF (extracted; route32: 581.6 ps) | route32l | 80baae3 |
-| Clock trunks on M6 and M7 | none below M6 beyond pin access | 2,944 of 10,491 um of trunk wire below M6, 190 trunk nets beyond pin access | route32 | dbc41e7 |
+| Clock trunks on M6 and M7 | none below M6 beyond pin access | 3,852 of 14,311 um of trunk wire below M6, 213 trunk nets beyond pin access (route32: 190) | route32l | 80baae3 |
 | Throughput | 100% | 100% (`FIGURE throughput_pct`) | `make function` | 2c7724d |
 | Enqueue latency | 6 cycles at most | 4 cycles | `make function` | 2c7724d |
 | Placed cells | about 50,000 | 53,440 without taps after placement, 66,579 routed, at the smallest accepted `COMBINER_ENTRIES` (32) | route32 | dbc41e7 |

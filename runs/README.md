@@ -27,4 +27,4 @@ Each run has a short record beside this table.
 | cts32m | 80baae3 with gates driving their registers | global route | 64,428 | 0 (+6.1) | 0 | +3.9 | 0 | - | 10,520 | [06](06-clock-root.rst) |
 | eco32 | 991a8d4 | routed-block repair, stopped in the reroute | - | 0 (+11.8 before) | 0 | -4.8 before, +4.0 estimated after | - | - | - | [07](07-routed-repair.rst) |
 | route32l | 80baae3 | detailed route, GDS, sign-off groups partly | 67,804 | 0 (+25.0, extracted) | 0 | -8.9 (extracted, 10 endpoints) | 0 | 0 (router) | 11,077 | [08](08-second-pass.rst) |
-| cts32n | d8d1581 with the tree of the next commit | global route | 65,630 | 0 (+4.8) | 0 | +4.9 | 0 | - | 10,787 | [06](06-clock-root.rst) |
+| cts32n | e748812 (the same change, run in a worktree of 004e263) | global route | 65,630 | 0 (+4.8) | 0 | +4.9 | 0 | - | 10,787 | [06](06-clock-root.rst) |
