@@ -7,8 +7,7 @@ Run ``route32l``: the flow of commit 80baae3 from an empty build folder,
 of ``place32``, and the tree is ``cts32l`` (``runs/06-clock-root.rst``).
 The sign-off groups then ran side by side on its database with
 ``-D results=build/flow-full/results/asap7/siov_engine/base`` and the
-configuration of commit 004e263. The drc check had not finished when
-this record was written.
+configuration of commit 004e263. Every group finished.
 
 .. image:: 08-second-pass.png
 
@@ -69,7 +68,7 @@ Sign-off
      - 2,944 of 10,491 um, 190 nets
      - 3,852 of 14,311 um, 213 nets
 
-These passed: sdc, constrained, exceptions, design, bench, coverage, mutants, gatesim (18 of 18), size,
+These passed: drc (the kit's deck, 60 minutes), sdc, constrained, exceptions, design, bench, coverage, mutants, gatesim (18 of 18), size,
 structure, equiv, rtl, crossings, placement, macros, grid, routing, power,
 ir, lvs, corners and parasitics. Power reads 88.7 mW, of which 72.4 mW is
 in the SRAMs by their Liberty views, and the static drop 1.80% (12.6 mV).

@@ -44,7 +44,7 @@ does not exist yet.
 | Mutants caught | signoff's bars | 96.7% of all, 90% of control (3 survivors, listed below) | route32 sign-off | aef5f4e |
 | Gate-level simulation | every bench run on both netlists | 18 of 18 | route32 sign-off | aef5f4e |
 | Equivalence, RTL match, crossings | pass | pass (RTL match after the merged registers were listed) | route32 sign-off | f446fef |
-| DRC, LVS, antennas | clean | router 0 violations; the kit's DRC deck passes; LVS traced (no deck in the kit); the kit has no antenna rules | route32 sign-off | aef5f4e |
+| DRC, LVS, antennas | clean | router 0 violations; the kit's DRC deck passes; LVS traced (no deck in the kit); the kit has no antenna rules | route32l sign-off | 80baae3 |
 | Scan shift, every chain | pass | 16 of 16 chains on the routed netlist | route32 | dbc41e7 |
 
 ## Status
@@ -97,9 +97,9 @@ Open:
 - No single recorded run of every check exists yet (`runs/signoff.csv`).
   The first pass ran the six groups side by side. A second full pass from
   an empty build folder (`route32l`, `runs/08-second-pass.rst`) routed
-  clean and passed every logic, function and layout check, LVS, SDC,
-  constrained paths and exceptions. Its DRC check was still running when
-  this README was written.
+  clean and passed every logic, function and layout check, DRC, LVS,
+  SDC, constrained paths and exceptions. It fails only slack (hold),
+  electrical (slew) and clocks (port skew).
 - Three mutants survive. Two (`siov_reg_front.sv` lines 72 and 93) only
   change how soon the register front end takes the next access after a
   withdrawn request or a closed handshake, which no specified figure bounds.
