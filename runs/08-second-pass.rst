@@ -68,14 +68,15 @@ Sign-off
      - 2,944 of 10,491 um, 190 nets
      - 3,852 of 14,311 um, 213 nets
 
-These passed: drc (the kit's deck, 60 minutes), sdc, constrained, exceptions, design, bench, coverage, mutants, gatesim (18 of 18), size,
+These passed: drc (the kit's deck, 60 minutes), sdc, constrained,
+exceptions, design, bench, coverage, mutants, gatesim (18 of 18), size,
 structure, equiv, rtl, crossings, placement, macros, grid, routing, power,
 ir, lvs, corners and parasitics. Power reads 88.7 mW, of which 72.4 mW is
 in the SRAMs by their Liberty views, and the static drop 1.80% (12.6 mV).
 The macro power that the configuration now gives did not change the SRAM
-figure, which is already above the 27 mW that the specification assumes
-for the fourteen macros. ``scripts/scan_shift.sh`` shifted through all 16 chains of the
-final netlist.
+figure, which is already above the 27 mW that the specification assumes for
+the fourteen macros. ``scripts/scan_shift.sh`` shifted through all 16
+chains of the final netlist.
 
 The slew misses of the data nets are gone, and the 20% margin at global
 routing did that. What is left is mostly on the clock: the worst pin is the
