@@ -62,8 +62,9 @@ Closed:
   floorplan and scan targets by `make check-floorplan`.
 - The crossings check of `signoff`, on the synthesized netlist.
 - CI (`.ci/run`), green on a clean checkout with an empty HOME: 42 minutes
-  at commit 944eb18, 59 minutes at commit 0a5c3af and 53 minutes at commit
-  80baae3, each with flow runs beside it. Placement is most of it.
+  at commit 944eb18, 59 minutes at commit 0a5c3af, 53 minutes at commit
+  80baae3 and 41 minutes at commit a86fd73, each with flow runs beside it.
+  Placement is most of it.
 - The first full pass (`route32`): routing with no router violation, GDS,
   and every group of `signoff` on the routed block
   (`runs/05-first-signoff.rst`). These checks pass on it: lock, design,
