@@ -5,7 +5,8 @@ Run ``route32l``: the flow of commit 80baae3 from an empty build folder,
 ``make place`` and then ``make route`` and ``make final`` with
 ``BUILD=build/flow-full NUM_CORES=8``. The placement is byte for byte that
 of ``place32``, and the tree is ``cts32l`` (``runs/06-clock-root.rst``).
-The sign-off groups then ran side by side on its database with
+The sign-off groups other than the project group (lock, goals, record)
+then ran side by side on its database with
 ``-D results=build/flow-full/results/asap7/siov_engine/base`` and the
 configuration of commit 004e263. Every group finished.
 
