@@ -9,3 +9,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 # raised the slew of some nets by more than 50 ps over the global-route estimate.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# Wider spacing on M6 and M7 for the upper trunk nets, from the pin down to the mid buffers' inputs
+# (flow/route_pre.tcl). On all trunk nets it overflowed the global router.
+export CLOCK_TRUNK_SPACING = 0.064
