@@ -5,3 +5,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export SCAN_CHAINS = 16
 export SCAN_ENABLE_TILE = 12
+
+# Place each pending word of the interrupt generator as one cluster (flow/pending_clusters.tcl)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pending_clusters.tcl
