@@ -59,7 +59,7 @@ STAGE_INPUTS_synth = flow/config.mk flow/libraries.mk flow/synth.mk constraints/
 	$(VERILOG_FILES) "VERILOG_FILES=$(VERILOG_FILES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 STAGE_INPUTS_floorplan = flow/floorplan.mk flow/core_size.tcl flow/pins.tcl \
 	flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-STAGE_INPUTS_place = flow/place.mk flow/scan_stitch.tcl flow/place_post.tcl
+STAGE_INPUTS_place = flow/place.mk flow/pending_clusters.tcl flow/scan_stitch.tcl flow/place_post.tcl
 STAGE_INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/scan_restitch.tcl flow/cts_post.tcl
 STAGE_INPUTS_route = flow/route.mk flow/route_pre.tcl flow/clock_trunks.tcl flow/trunk_guides.tcl
 STAGE_INPUTS_final = flow/route.mk flow/final_pre.tcl
@@ -109,10 +109,16 @@ STAGE_INPUTS_eco = flow/eco.tcl flow/final_pre.tcl constraints/siov_engine.sdc
 .PHONY: eco test-eco-unrouted
 eco: $(ECO_RESULTS)/6_final.gds
 
+ECO_LIBRARIES = ECO_SLOW_LIBS="$(GRADED_LIBS)" ECO_FAST_LIBS="$(KIT_FAST_LIBS) $(MACRO_LIBS)" \
+	ECO_DONT_USE="$(DONT_USE_CELLS)"
+
+# Repair twice. The second round reads the extraction of the first round's new routes, whose detours can
+# raise a net over the slew limit (pending word 22's enable in eco35e).
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$@ ECO_SLOW_LIBS="$(GRADED_LIBS)" \
-		ECO_FAST_LIBS="$(KIT_FAST_LIBS) $(MACRO_LIBS)" ECO_DONT_USE="$(DONT_USE_CELLS)" \
+	ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_round1.odb $(ECO_LIBRARIES) \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_round1.log
+	ECO_INPUT=$(ECO_RESULTS)/6_1_round1.odb ECO_OUTPUT=$@ $(ECO_LIBRARIES) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
 
 # Finishing step of the repair on a bad input: a routed block with one net's wire removed

@@ -298,8 +298,42 @@ proc extract {database} {
   file delete $script
 }
 
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow
+  set text [sta::redirect_string_end]
+  return [lmap {- pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {set pin}]
+}
+
+# Find a violating pin's net by the timer, since the database escapes the brackets in its names
+proc violator_net {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] == 1} {
+    return [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  }
+  return [[sta::sta_to_db_port [get_ports $name]] getNet]
+}
+
+proc end_location {object} {
+  if {[string match *ITerm* $object]} {
+    lassign [$object getAvgXY] - x y
+    return [list $x $y]
+  }
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 extract $::env(ECO_INPUT)
 report_figures before
+
+# List the nets over the slew limit with the extracted wires
+# The Steiner estimates that the repair works with can read these nets under the limit.
+set extracted_violators {}
+foreach name [slew_violators] {
+  set net [violator_net $name]
+  dict set extracted_violators [$net getName] $net
+}
+progress "[dict size $extracted_violators] nets over the slew limit as extracted"
 
 # Record masters, places and connections
 proc net_pins {net} {
@@ -330,62 +364,83 @@ unset_dont_use [get_lib_cells */HB*]
 set_routing_layers -signal M2-M7
 global_route -start_incremental
 
+# Buffer nets over the slew limit
+# A two-pin net gets a buffer halfway, which halves the wire. A net with more loads gets a strong buffer
+# beside its driver, which then drives only that buffer's input.
+set split 0
+set driven 0
+proc buffer_nets {nets} {
+  global block split driven
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net $nets {
+    set name [$net getName]
+    if {[$net getSigType] eq "CLOCK"} {
+      progress "slew over the limit on clock net $name, left to the tree"
+      continue
+    }
+    set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $sta_net] != 1} {
+      progress "slew over the limit on net $name, not found by the timer"
+      continue
+    }
+    set ends [concat [$net getITerms] [$net getBTerms]]
+
+    # Name the buffer and its net, since insert_buffer crashes while naming them itself
+    if {[llength $ends] == 2} {
+      lassign [end_location [lindex $ends 0]] x0 y0
+      lassign [end_location [lindex $ends 1]] x1 y1
+      incr split
+      insert_buffer -buffer_cell [lindex [get_lib_cells [env_or ECO_SPLIT_BUFFER BUFx4_ASAP7_75t_R]] 0] \
+        -net $sta_net -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+        -buffer_name eco_split$split -net_name eco_split_net$split
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      progress "slew over the limit on net $name of [llength $ends] pins, driven by a port"
+      continue
+    }
+    lassign [end_location $driver] x y
+    incr driven
+    insert_buffer -buffer_cell [lindex [get_lib_cells [env_or ECO_DRIVE_BUFFER BUFx6f_ASAP7_75t_L]] 0] \
+      -net $sta_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_drive$driven -net_name eco_drive_net$driven
+    progress "slew over the limit on net $name of [llength $ends] pins, buffered beside its driver"
+  }
+}
+
+# Buffer the nets over the limit as extracted
+# The Steiner estimates that repair_design works with can read them under the limit (pending word 22's
+# enable, 108.4 ps behind an OAI21x1 in eco35e, after its detours in the reroute).
+buffer_nets [dict values $extracted_violators]
+
 # Buffer trees are built on Steiner trees, because the global routes that the router rebuilds from the
 # detailed wires can miss pins (RSZ-0074). Nets left unchanged keep their extracted parasitics.
 est::set_parasitics_src placement
 repair_design -slew_margin [env_or ECO_SLEW_MARGIN 0] -cap_margin [env_or ECO_CAP_MARGIN 0]
 progress "repair_design done"
 
-# Split the two-pin nets that repair_design leaves over the slew limit
+# Buffer the nets that repair_design leaves over the limit
 # It leaves the long nets into output ports alone (pcie_rq2_valid: 110 um and 179 ps at global route).
-# A buffer halfway between the driver and the load halves the wire.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes slow
-  set text [sta::redirect_string_end]
-  return [lmap {- pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {set pin}]
-}
-
-proc end_location {object} {
-  if {[string match *ITerm* $object]} {
-    lassign [$object getAvgXY] - x y
-    return [list $x $y]
-  }
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set split 0
-set dbu [$block getDbUnitsPerMicron]
+set over {}
 foreach name [slew_violators] {
-  set bterm [$block findBTerm $name]
-  set net [expr {$bterm ne "NULL" ? [$bterm getNet] : [[$block findITerm $name] getNet]}]
-  set ends [concat [$net getITerms] [$net getBTerms]]
-  if {[llength $ends] != 2} {
-    progress "slew over the limit at $name, on a net of [llength $ends] pins"
-    continue
-  }
-  lassign [end_location [lindex $ends 0]] x0 y0
-  lassign [end_location [lindex $ends 1]] x1 y1
-  set sta_net [get_nets -quiet [$net getName]]
-  if {[llength $sta_net] != 1} {
-    progress "slew over the limit at $name, net [$net getName] not found by the timer"
-    continue
-  }
-  # Name the buffer and its net, since insert_buffer crashes while naming them itself
-  incr split
-  insert_buffer -buffer_cell [lindex [get_lib_cells [env_or ECO_SPLIT_BUFFER BUFx4_ASAP7_75t_R]] 0] -net $sta_net \
-    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
-    -buffer_name eco_split$split -net_name eco_split_net$split
+  set net [violator_net $name]
+  dict set over [$net getName] $net
 }
-progress "$split two-pin nets split halfway"
+buffer_nets [dict values $over]
+progress "$split two-pin nets split halfway, $driven nets buffered beside their drivers"
 
 # Repair timing without rebuffering or cloning, for the same reason, and without pin swapping, which
 # reconnects pins of cells that stay in place. The setup margin lets the sizing cover the detours that
 # detailed routing adds to the new nets: in eco35b a BUFx2 that repair_design put on a pending word's
 # enable read 7.2 ps short after routing.
 est::set_parasitics_src placement
-repair_timing -setup -hold -skip_pin_swap -skip_buffering -skip_gate_cloning \
+repair_timing -setup -hold -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning \
   -setup_margin [env_or ECO_SETUP_MARGIN 10] -hold_margin [env_or ECO_HOLD_MARGIN 4]
 progress "repair_timing done"
 
@@ -515,7 +570,9 @@ foreach strip [lsort -integer -index 1 $strips] {
   lappend window $name
   set covered $grown
 }
-lappend windows $window
+if {[llength $window] > 0} {
+  lappend windows $window
+}
 progress "[dict size $nets] nets in [llength $windows] windows of at most $budget router squares"
 
 # Route the windows one after another
