@@ -378,7 +378,7 @@ proc buffer_nets {nets} {
       progress "slew over the limit on clock net $name, left to the tree"
       continue
     }
-    set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    set sta_net [get_nets -quiet $name]
     if {[llength $sta_net] != 1} {
       progress "slew over the limit on net $name, not found by the timer"
       continue
