@@ -308,6 +308,14 @@ way, and each SRAM a BUFx12f beside its clock pins. Points of the H-tree that
 fall on a macro move to the nearest free space beyond it, and an end point
 with no registers in its sixteenth of the core gets no tap.
 
+Each of the 32 pending words of the interrupt generator is placed as one
+cluster: its 32 registers, its clock gate and the driver of the gate's
+enable. Left to itself, the placer groups these registers by bit, because
+the update decode and the read multiplexer are shared by bit. Each word's
+gate then needs about ten clones spread over the whole array, and its enable
+reaches them through chains of small buffers. As a cluster, each word has
+four clones within 7 um and its enable needs no buffer.
+
 The table gives the budget of the path from the ``clk`` pin to a register at
 the graded SS corner. It was measured on the placed design with M6 wire
 estimates (run cts33 in ``runs/``).
@@ -359,6 +367,12 @@ of every trunk net onto M6 and M7: away from the net's pins, each guide goes
 to the clock layer of its direction, and in a routing cell that a pin
 overlaps, the guides stand on every layer from the pin up to M7. The flow
 stops if a trunk guide below M6 is left outside a pin's cell.
+
+The upper trunk nets, from the pin down to the mid buffers' inputs, are
+spaced 64 nm on M6 and M7 (``CLOCK_TRUNK_SPACING``). The layers allow no
+width between 32 and 160 nm, so the rule gives spacing only. The nets into
+the leaf drivers keep the default rule, because with every trunk net spaced
+the global router overflowed on M6 and M7.
 
 The crossings between ``clk`` and ``reg_clk`` are two-flop synchronizers on
 the request and acknowledge levels, with data held stable by the four-phase
