@@ -305,9 +305,14 @@ proc slew_violators {} {
   return [lmap {- pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {set pin}]
 }
 
-# Find a violating pin's net by the timer, since the database escapes the brackets in its names
+# Find a violating pin's net by the timer
+# A bus pin of a macro is found as printed (wd_in[88]), a pin of an instance whose name holds brackets
+# only with them escaped.
 proc violator_net {name} {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
   if {[llength $pin] == 1} {
     return [sta::sta_to_db_net [get_nets -of_objects $pin]]
   }
