@@ -299,10 +299,16 @@ proc extract {database} {
 }
 
 proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes slow
-  set text [sta::redirect_string_end]
-  return [lmap {- pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {set pin}]
+  set pins {}
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner
+    set text [sta::redirect_string_end]
+    foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
 }
 
 # Find a violating pin's net by the timer
@@ -370,12 +376,13 @@ set_routing_layers -signal M2-M7
 global_route -start_incremental
 
 # Buffer nets over the slew limit
-# A two-pin net gets a buffer halfway, which halves the wire. A net with more loads gets a strong buffer
-# beside its driver, which then drives only that buffer's input.
+# A two-pin net gets a buffer halfway, which halves the wire. A net with more loads gets a stronger
+# driver.
 set split 0
 set driven 0
+set sized 0
 proc buffer_nets {nets} {
-  global block split driven
+  global block split driven sized
   set dbu [$block getDbUnitsPerMicron]
   foreach net $nets {
     set name [$net getName]
@@ -410,12 +417,36 @@ proc buffer_nets {nets} {
       progress "slew over the limit on net $name of [llength $ends] pins, driven by a port"
       continue
     }
+
+    # Size a buffer or inverter up, since a buffer after it would drive no harder. In the first round on
+    # route36, a BUFx6f after the buffers of two nets of 25 and 27 pins raised the slew pins from 23 to 31.
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)x(\d+)[a-z]*_(ASAP7_75t_\w+)$} $master -> family size vt]} {
+      set stronger ""
+      foreach target [expr {$family eq "BUF" ? {16f 24} : {11 13}}] {
+        if {[string trimright $target f] > $size} {
+          set stronger ${family}x${target}_$vt
+          break
+        }
+      }
+      if {$stronger eq ""} {
+        progress "slew over the limit on net $name of [llength $ends] pins, driven by the largest $family already"
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
+      incr sized
+      progress "slew over the limit on net $name of [llength $ends] pins, driver $master sized to $stronger"
+      continue
+    }
+
+    # Buffer a logic cell's net beside the cell, which then drives only the buffer's input
     lassign [end_location $driver] x y
     incr driven
-    insert_buffer -buffer_cell [lindex [get_lib_cells [env_or ECO_DRIVE_BUFFER BUFx6f_ASAP7_75t_L]] 0] \
+    insert_buffer -buffer_cell [lindex [get_lib_cells [env_or ECO_DRIVE_BUFFER BUFx12f_ASAP7_75t_L]] 0] \
       -net $sta_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_drive$driven -net_name eco_drive_net$driven
-    progress "slew over the limit on net $name of [llength $ends] pins, buffered beside its driver"
+    progress "slew over the limit on net $name of [llength $ends] pins, buffered beside its $master driver"
   }
 }
 
@@ -438,7 +469,7 @@ foreach name [slew_violators] {
   dict set over [$net getName] $net
 }
 buffer_nets [dict values $over]
-progress "$split two-pin nets split halfway, $driven nets buffered beside their drivers"
+progress "$split two-pin nets split halfway, $driven nets buffered beside their drivers, $sized drivers sized up"
 
 # Repair timing without rebuffering or cloning, for the same reason, and without pin swapping, which
 # reconnects pins of cells that stay in place. The setup margin lets the sizing cover the detours that
