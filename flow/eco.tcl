@@ -418,25 +418,49 @@ proc buffer_nets {nets} {
       continue
     }
 
-    # Size a buffer or inverter up, since a buffer after it would drive no harder. In the first round on
-    # route36, a BUFx6f after the buffers of two nets of 25 and 27 pins raised the slew pins from 23 to 31.
+    # Size a weak buffer or inverter up, since a buffer after it would drive no harder. In the first round
+    # on route36, a BUFx6f after the buffers of two nets of 25 and 27 pins raised the slew pins from 23 to 31.
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)x(\d+)[a-z]*_(ASAP7_75t_\w+)$} $master -> family size vt]} {
-      set stronger ""
-      foreach target [expr {$family eq "BUF" ? {16f 24} : {11 13}}] {
-        if {[string trimright $target f] > $size} {
-          set stronger ${family}x${target}_$vt
-          break
-        }
-      }
-      if {$stronger eq ""} {
-        progress "slew over the limit on net $name of [llength $ends] pins, driven by the largest $family already"
-        continue
-      }
+    if {[regexp {^(BUF|INV)x(\d+)[a-z]*_(ASAP7_75t_\w+)$} $master -> family size vt] && $size < 12} {
+      set stronger [expr {$family eq "BUF" ? "BUFx16f_$vt" : "INVx13_$vt"}]
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$stronger] 0]
       incr sized
       progress "slew over the limit on net $name of [llength $ends] pins, driver $master sized to $stronger"
+      continue
+    }
+
+    # Split the loads of a strong buffer or inverter in two along the longer side of their box, each half
+    # behind a buffer at its centre. The second round on route36 left 16 scan-enable pins of the ingress
+    # port gate's clones at up to 108 ps behind a BUFx24, from the wire alone.
+    if {[regexp {^(BUF|INV)x} $master]} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [end_location $iterm] x y
+          lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+        }
+      }
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set loads [lsort -integer -index $axis $loads]
+      set half [expr {[llength $loads] / 2}]
+      set parts [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+      set pins [lmap part $parts {get_pins -quiet [lmap load $part {lindex $load 0}]}]
+      if {[llength [join $pins]] != [llength $loads]} {
+        progress "slew over the limit on net $name of [llength $ends] pins, loads not found by the timer"
+        continue
+      }
+      foreach part $parts part_pins $pins {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / double([llength $part]) / $dbu}]
+        incr driven
+        insert_buffer -buffer_cell [lindex [get_lib_cells [env_or ECO_DRIVE_BUFFER BUFx12f_ASAP7_75t_L]] 0] \
+          -load_pins $part_pins -location [list $x $y] -buffer_name eco_drive$driven -net_name eco_drive_net$driven
+      }
+      progress "slew over the limit on net $name of [llength $ends] pins, loads split in two behind buffers"
       continue
     }
 
