@@ -434,12 +434,23 @@ proc buffer_nets {nets} {
     # behind a buffer at its centre. The second round on route36 left 16 scan-enable pins of the ingress
     # port gate's clones at up to 108 ps behind a BUFx24, from the wire alone.
     if {[regexp {^(BUF|INV)x} $master]} {
+      set timer_pins {}
+      foreach pin [get_pins -of_objects $sta_net] {
+        dict set timer_pins [get_full_name $pin] $pin
+      }
       set loads {}
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
           lassign [end_location $iterm] x y
-          lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+          set pin_name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+          if {[dict exists $timer_pins $pin_name]} {
+            lappend loads [list [dict get $timer_pins $pin_name] $x $y]
+          }
         }
+      }
+      if {[llength $loads] != [llength $ends] - 1} {
+        progress "slew over the limit on net $name of [llength $ends] pins, loads not found by the timer"
+        continue
       }
       set xs [lmap load $loads {lindex $load 1}]
       set ys [lmap load $loads {lindex $load 2}]
@@ -448,11 +459,7 @@ proc buffer_nets {nets} {
       set loads [lsort -integer -index $axis $loads]
       set half [expr {[llength $loads] / 2}]
       set parts [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
-      set pins [lmap part $parts {get_pins -quiet [lmap load $part {lindex $load 0}]}]
-      if {[llength [join $pins]] != [llength $loads]} {
-        progress "slew over the limit on net $name of [llength $ends] pins, loads not found by the timer"
-        continue
-      }
+      set pins [lmap part $parts {lmap load $part {lindex $load 0}}]
       foreach part $parts part_pins $pins {
         set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part]) / $dbu}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / double([llength $part]) / $dbu}]
