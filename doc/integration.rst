@@ -9,7 +9,7 @@ The ports and registers themselves are described in the interface
 specification.
 
 Every figure below names the run it comes from. The clock figures are those
-of ``eco35e``, the repaired block of ``route35``, from which the views were
+of ``eco36e``, the repaired block of ``route36``, from which the views were
 last built. The port-path table comes from ``route33`` and the other figures
 from ``route32l``, the second full pass, when the views were first built,
 and they are marked so.
@@ -151,11 +151,11 @@ Keep the transition at each clock pin below the block's own clock limit of
 50 ps. A slower edge adds to the insertion delay below.
 
 The insertion delay runs from the clock pin to the clock pins of the
-registers and SRAMs. These are the ``eco35e`` figures, from the clock
+registers and SRAMs. These are the ``eco36e`` figures, from the clock
 report on the flow's extracted parasitics, without the constraints' 5%
 derates.
 
-.. list-table:: Insertion delay, run ``eco35e``
+.. list-table:: Insertion delay, run ``eco36e``
    :header-rows: 1
 
    * - Clock
@@ -165,38 +165,38 @@ derates.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 264.4
-     - 327.6
-     - 63.2
+     - 250.1
+     - 320.2
+     - 70.1
    * - ``clk``
      - TT
-     - 206.7
-     - 256.6
-     - 49.9
+     - 193.3
+     - 253.1
+     - 59.8
    * - ``clk``
      - FF
-     - 181.7
-     - 226.4
-     - 44.7
+     - 169.0
+     - 225.1
+     - 56.1
    * - ``reg_clk``
      - SS
-     - 105.7
-     - 119.1
-     - 13.3
+     - 90.8
+     - 109.5
+     - 18.7
    * - ``reg_clk``
      - TT
-     - 74.9
-     - 84.7
-     - 9.8
+     - 64.5
+     - 78.3
+     - 13.7
    * - ``reg_clk``
      - FF
-     - 60.0
-     - 68.2
-     - 8.2
+     - 52.3
+     - 63.8
+     - 11.5
 
 Every port budget counts from the clock at the register nearest the mean
-arrival of its clock. At SS in ``eco35e`` that mean is 300.2 ps on ``clk``
-and 113.3 ps on ``reg_clk``. Balance the top's tree to the block's clock
+arrival of its clock. At SS in ``eco36e`` that mean is 287.6 ps on ``clk``
+and 101.8 ps on ``reg_clk``. Balance the top's tree to the block's clock
 pins as sinks with these mean insertion delays, so that the top's port
 registers see the clock when the block's do.
 
@@ -599,13 +599,12 @@ constraints. There is no model of the ``shift`` mode.
 Open items
 ----------
 
-- The views were rebuilt from ``eco35e``, the repaired block of
-  ``route35`` (``make handoff`` with ``HANDOFF_RESULTS`` at the repair's
+- The views were rebuilt from ``eco36e``, the repaired block of
+  ``route36`` (``make handoff`` with ``HANDOFF_RESULTS`` at the repair's
   results). The figures marked ``route32l`` or ``route33`` are from earlier
   runs and are to be taken again.
-- In ``eco35e`` 3 pins on the enable net of pending word 22 exceed the
-  100 ps slew limit at SS, by 8.4 ps at most, and 15 trunk nets of ``clk``
-  leave M6 and M7 beyond pin access, 84.4 um in all. Setup and hold pass in
-  both modes at every corner.
+- ``signoff`` passes on ``eco36e``. 13 trunk nets of ``clk`` leave M6 and
+  M7 beyond pin access, 18.2 um in all, which the project's own clock-wire
+  check does not accept.
 - The SRAMs are placeholders, without layout and with power from their
   Liberty views.

@@ -10,45 +10,48 @@ events into MSI writes. Software reaches every table through a four-phase
 register port on its own clock. The block is implemented flat on ASAP7 at
 900 MHz with the long-life grade applied, with fourteen SRAM macros.
 
-![Routed siov_engine](runs/10-trunk-guides.png)
+![Routed siov_engine](runs/11-pending-clusters.png)
 
-The routed block (run `route35`): macros in brown, standard-cell density in
-blue. The clock enters at the southwest corner. The block is not signed off.
-The open items are listed below and in `signoff/pending`.
+The routed and repaired block (run `eco36e` on `route36`): macros in brown,
+standard-cell density in blue. The clock enters at the southwest corner.
+`signoff` passes on it (SIGNOFF PASS, 28 checks). One of the project's own
+checks is still open: 13 trunk nets of `clk` leave M6 and M7 beyond pin
+access (listed below and in `signoff/pending`).
 
 ## Targets and results
 
-Figures at the graded slow corner unless stated. `route35` is the flow from
-an empty build folder (begun at commit c0d41bc, routed at 36c3d04), and
-`eco35e` is its routed-block repair (`make eco`, `flow/eco.tcl` of b09ce44).
-Sign-off figures come from one whole `signoff run --record` on `eco35e`
-(`runs/signoff.csv`). A dash means that the figure does not exist yet.
+Figures at the graded slow corner unless stated. `route36` is the flow from
+grading to GDS with the pending words placed as clusters (commit 87ae50c to
+the clock tree, 42fa3bb from global routing), and `eco36e` is its
+routed-block repair (`flow/eco.tcl` of 1196e35), run by `make signoff`
+together with the whole `signoff run --record` (`runs/signoff.csv`) and the
+own checks, at commit f02a8e2.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +13.3 ps in `func`, extracted, sign-off | eco35e | b09ce44 |
-| Setup in `shift`, 100 MHz | setup slack >= 0 | +4,567.7 ps, extracted, sign-off | eco35e | b09ce44 |
-| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +20.7 ps at SS, +11.3 at TT, +3.8 at FF in both modes, sign-off (route35 before the repair: -1.1 ps at FF on 1 endpoint) | eco35e | b09ce44 |
-| Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | 3 pins over at SS, all on pending word 22's enable net, worst 108.4 ps; none on a clock net; capacitance passes, sign-off (route35 before the repair: 9 pins) | eco35e | b09ce44 |
-| Port budgets, skew at port registers | within 5% of the period of the mean arrival | pass in both modes at every corner, sign-off clocks check | eco35e | b09ce44 |
-| Clock tree skew | 80 ps | 63.2 ps on `clk` at SS, 49.9 at TT, 44.7 at FF; 13.3, 9.8 and 8.2 ps on `reg_clk` (extracted, `make clock-report`) | eco35e | b09ce44 |
-| Clock insertion delay | 350 ps | 327.6 ps on `clk` at SS, 256.6 at TT, 226.4 at FF; 119.1 ps on `reg_clk` at SS | eco35e | b09ce44 |
-| Clock trunks on M6 and M7 | none below M6 beyond pin access | 15 trunk nets, 84.4 um beyond the pin allowance (route33: 37 nets, 767.2 um), `doc/clock_wires.rst` | eco35e | b09ce44 |
-| Throughput | 100% | 100% (`bench_throughput_pct`), sign-off | eco35e | b09ce44 |
-| Enqueue latency | 6 cycles at most | 4 cycles (`bench_enqueue_latency_cycles`), sign-off | eco35e | b09ce44 |
-| Placed cells | about 50,000 | 53,440 without taps after placement, 59,913 after the repair, at the smallest accepted `COMBINER_ENTRIES` (32) | eco35e | b09ce44 |
-| Hold cells | no limit set | 2,047 (2,032 from the flow and 15 from the repair; route32l: about 7,955): 1,123 on paths from input ports, which meet the ports' hold budgets, 567 on scan inputs, and 357 on internal data paths | eco35e | b09ce44 |
-| SLVT share of cells | 25% at most | 6.88% of the routed cells, the clock tree's cells among them | eco35e | b09ce44 |
+| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +16.0 ps in `func`, extracted, sign-off | eco36e | f02a8e2 |
+| Setup in `shift`, 100 MHz | setup slack >= 0 | +4,579.7 ps, extracted, sign-off | eco36e | f02a8e2 |
+| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +23.6 ps at SS, +11.4 at TT, +4.2 at FF in both modes, sign-off (route36 before the repair: +2.1 ps at FF, flow's extraction) | eco36e | f02a8e2 |
+| Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | no pin over at any corner in either mode, worst 99.8 ps at SS (a macro's data pin), sign-off (route36 before the repair: 23 pins at SS) | eco36e | f02a8e2 |
+| Port budgets, skew at port registers | within 5% of the period of the mean arrival | 28.7 ps of 55.6 on `clk` at SS, 0 of 2,178 port registers over, both modes, every corner, sign-off | eco36e | f02a8e2 |
+| Clock tree skew | 80 ps | 70.1 ps on `clk` at SS, 59.8 at TT, 56.1 at FF; 18.7, 13.7 and 11.5 ps on `reg_clk` (extracted, `make clock-report`) | eco36e | f02a8e2 |
+| Clock insertion delay | 350 ps | 320.2 ps on `clk` at SS, 253.1 at TT, 225.1 at FF; 109.5 ps on `reg_clk` at SS | eco36e | f02a8e2 |
+| Clock trunks on M6 and M7 | none below M6 beyond pin access | 13 trunk nets, 18.2 um beyond the pin allowance, all into leaf drivers (route35: 15 nets, 84.4 um; route33: 37 nets, 767.2 um), `scripts/clock_wires.py` | route36 | 42fa3bb |
+| Throughput | 100% | 100% (`bench_throughput_pct`), sign-off | eco36e | f02a8e2 |
+| Enqueue latency | 6 cycles at most | 4 cycles (`bench_enqueue_latency_cycles`), sign-off | eco36e | f02a8e2 |
+| Placed cells | about 50,000 | 53,440 without taps after placement (place32), 59,567 after the repair, at the smallest accepted `COMBINER_ENTRIES` (32) | eco36e | f02a8e2 |
+| Hold cells | no limit set | 2,141 (route32l: about 7,955): 1,526 on paths from input ports, which meet the ports' hold budgets, 382 on scan inputs, and 233 on internal data paths (traced on the final database; eco35e read 2,047 by the same tracing) | eco36e | f02a8e2 |
+| SLVT share of cells | 25% at most | 6.28% of the routed cells (3,743 of 59,567), the clock tree's cells among them | eco36e | f02a8e2 |
 | Outline | rectangle, 1.25:1 | core 165.294 x 206.550 um (1.2496:1), die 167.454 x 208.710 um (34,949 um2, frozen) | place32 | 75223a2 |
 | Starting utilization | 52% | 52.14% | place32 | 75223a2 |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (sign-off routing check) | eco35e | b09ce44 |
-| Static IR drop | 2.5% per rail | 1.80% on VDD (12.6 mV) and 1.74% on VSS, sign-off, with 90.3 mW in all at TT, the SRAMs' share from their Liberty views (an estimate) | eco35e | b09ce44 |
-| Line and branch coverage | 90% | 99.5% lines, 99.4% branches | eco35e sign-off | b09ce44 |
-| Mutants caught | signoff's bars | 96.7% of all, 95% of control (2 survivors, listed below) | eco35e sign-off | b09ce44 |
-| Gate-level simulation | every bench run on both netlists | 20 of 20 | eco35e sign-off | b09ce44 |
-| Equivalence, RTL match, crossings, structure | pass | pass | eco35e sign-off | b09ce44 |
-| DRC, LVS, antennas | clean | router 0 violations; the kit's DRC deck passes (72 of 357 windows, 0 markers outside the rules that stock blocks break); LVS traced pass (no deck in the kit); the kit has no antenna rules | eco35e sign-off | b09ce44 |
-| Scan shift, every chain | pass | 16 of 16 chains on the repaired netlist, chains in leaf order | eco35e | b09ce44 |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (sign-off routing check) | eco36e | f02a8e2 |
+| Static IR drop | 2.5% per rail | 1.80% on VDD (12.6 mV) and 1.74% on VSS, sign-off, with 89.9 mW in all at TT, the SRAMs' share from their Liberty views (an estimate) | eco36e | f02a8e2 |
+| Line and branch coverage | 90% | 99.5% lines, 99.4% branches | eco36e sign-off | f02a8e2 |
+| Mutants caught | signoff's bars | 96.7% of all, 95% of control (2 survivors, listed below) | eco36e sign-off | f02a8e2 |
+| Gate-level simulation | every bench run on both netlists | 20 of 20 | eco36e sign-off | f02a8e2 |
+| Equivalence, RTL match, crossings, structure | pass | pass | eco36e sign-off | f02a8e2 |
+| DRC, LVS, antennas | clean | router 0 violations; the kit's DRC deck passes sign-off's bar (258 rules run, markers only in classes that a stock block of the kit also has); LVS traced pass (no deck in the kit); the kit has no antenna rules | eco36e sign-off | f02a8e2 |
+| Scan shift, every chain | pass | 16 of 16 chains on the repaired netlist, chains in leaf order | eco36e | f02a8e2 |
 
 ## Status
 
@@ -77,39 +80,37 @@ Closed:
   stops if one is left below M6 away from a pin.
 - The scan chains are reordered by clock leaf after the tree
   (`flow/scan_restitch.tcl`), which nearly halved the hold cells (`cts34`).
-- Setup and hold in both modes at every corner pass sign-off on the
-  repaired block (`eco35e`). The routed-block repair (`make eco`) is a stage
-  of `make signoff`: it reroutes only the changed nets, in windows of bounded
-  memory (10.6 GB at its peak, 14 minutes on 8 threads), and fails if a net
-  is left unrouted (`make test-eco-unrouted`).
+- Sign-off: `make signoff` on `route36` ended in SIGNOFF PASS, 28 checks
+  passed and the rest not applicable (`runs/11-pending-clusters.rst`,
+  `runs/signoff.csv`). It ran from global routing to its end as one command
+  at 42fa3bb; its repair stage was changed four times and the command was
+  started again from that stage each time, the last time at f02a8e2. The
+  stages up to the clock tree ran in the same build folder before it, at
+  87ae50c's inputs.
+- The pending words of the interrupt generator are placed as clusters
+  (`flow/pending_clusters.tcl`), so each word's clock gate sits among its
+  registers and no pending enable needs a buffer.
+- The routed-block repair (`make eco`), a stage of `make signoff`: it
+  buffers or sizes the drivers of the nets that the extraction reads over
+  the slew limit, repairs slew, setup and hold, and reroutes only the
+  changed nets, in windows of bounded memory. It runs twice, so that the
+  second round reads the extraction of the first round's new routes, and
+  it fails if a net is left unrouted (`make test-eco-unrouted`).
 - The hand-off views (`make handoff`): GDS, LEF, netlists, SPEF, SDC by mode
   and timing models by corner, each written in a session of its own and read
   back by a tool; the pin order (`doc/pin_order.rst`) and the integration
-  notes (`doc/integration.rst`).
+  notes (`doc/integration.rst`), rebuilt from `eco36e`.
 - CI (`.ci/run`), green on a clean checkout with an empty HOME: 7 passed
-  and 0 failed in 39 minutes at commit 61db9de (37 minutes at 71ecd69).
+  and 0 failed in 37 minutes at commit f02a8e2 (32 minutes at 42fa3bb).
 
 Open:
-- Slew: 3 pins on the enable net of pending word 22 exceed the 100 ps limit
-  at SS, by 8.4 ps at most (`eco35e`). The pending words' registers are
-  interleaved over one area, so each enable crosses it through a chain of
-  buffers, and the buffer that fixes this slew costs the path its setup. The
-  fix is a placement that groups the pending words by word, which needs a
-  new placement and has not been tried.
-- 15 trunk nets of `clk` still leave M6 and M7 beyond pin access, 84.4 um in
-  all (37 nets and 767.2 um in `route33`). Their guides lie on M6 and M7; the
-  detailed router takes them lower. A spacing rule for the 33 upper trunks
-  (`CLOCK_TRUNK_SPACING`) passed global routing, and no detailed route has
-  run with it.
-- The whole sign-off run on `eco35e` ended in SIGNOFF FAIL: 26 checks
-  passed, electrical is open (the 3 slew pins), and slack failed only on the
-  stale pending row `siov_engine:slack`, since nothing failed under it. The
-  row is now removed; the slack check was not run again.
-- `make signoff` ran in parts in this session: the flow from an empty
-  build folder, the repair, the whole sign-off run and the own checks, each
-  started by hand in that order. Two own-check targets failed on their own
-  test set-up and were fixed and run again (`test-clock-report`,
-  `test-scan-shift`); the run record lists them.
+- 13 trunk nets of `clk` still leave M6 and M7 beyond pin access, 18.2 um
+  in all (`route36`; 15 nets and 84.4 um in `route35`, 37 nets and 767.2 um
+  in `route33`). All 13 feed leaf drivers, and each is within 4.1 um of its
+  allowance. Three different attempts are recorded: typing every trunk as
+  clock, lifting the guides to M6 and M7, and spacing the upper trunks. The
+  item stays in `signoff/pending` with this figure, and `make clock-report`
+  fails on it.
 - Two mutants survive (`siov_reg_front.sv` line 72 and `siov_irq.sv` line
   195), and both are equivalent at the specified clocks: the first only lets
   the front end start the next access up to two `reg_clk` cycles sooner, and
@@ -126,10 +127,10 @@ Open:
 
 ## Release
 
-Release 1.0 (`doc/release.rst`) hands the block over from `eco35e`, the best
-routed database, with the views of `make handoff` built from it. It is not
-signed off: the release would be refused for the 3 slew pins and the trunk
-wires below M6 listed above.
+Release 1.1 (`doc/release.rst`) hands the block over from `eco36e`, which
+passes `signoff`, with the views of `make handoff` built from it; every
+read-back passed. The project's own clock-wire check is still open on 13
+trunk nets, listed above.
 
 ## Using the repository
 

@@ -40,3 +40,10 @@ Each run has a short record beside this table.
 | eco35c | b40e818 on route35 | routed-block repair, failed on an unrouted net | - | - | - | - | - | 0 (router), 1 net unrouted | - | [10](10-trunk-guides.rst) |
 | eco35d | fba34e8 on route35 | routed-block repair, stopped in its first window | - | - | - | - | - | - | - | [10](10-trunk-guides.rst) |
 | eco35e | b09ce44 on route35 | routed-block repair, GDS, whole sign-off run, own checks, hand-off views | 59,913 | 0 (+13.3, extracted, sign-off) | 0 | +3.8 (extracted, sign-off) | - | 0 (router), deck pass | 10,191 | [10](10-trunk-guides.rst) |
+| eco35f | 4859bf9 on route35 | routed-block repair, one round | - | 0 (+13.3, flow's extraction) | 0 | +4.0 | - | 0 (router) | - | [11](11-pending-clusters.rst) |
+| eco35g | 4859bf9, second round on eco35f | routed-block repair, stopped | - | - | - | - | - | - | - | [11](11-pending-clusters.rst) |
+| eco35h | 9765963, second round on eco35f | routed-block repair | - | 0 (+18.5, flow's extraction) | 0 | +4.0 | - | 0 (router) | - | [11](11-pending-clusters.rst) |
+| fence36 | e50351e with a fence for each pending word | global placement, failed (GPL-0304) | - | - | - | - | - | - | - | [11](11-pending-clusters.rst) |
+| route36 | 87ae50c to the clock tree, 42fa3bb from global routing | detailed route, GDS | 59,552 | 0 (+8.2, global route) | 0 | +2.1 (flow's extraction, before the repair) | 0 | 0 (router) | 10,273 | [11](11-pending-clusters.rst) |
+| eco36a to eco36d | 9765963 to 0a1c7fe on route36 | routed-block repair, stopped or superseded | - | - | - | - | - | - | - | [11](11-pending-clusters.rst) |
+| eco36e | 1196e35 on route36, from make signoff at f02a8e2 | routed-block repair in two rounds, GDS, whole sign-off run (SIGNOFF PASS), own checks | 59,567 | 0 (+16.0, extracted, sign-off) | 0 | +4.2 (extracted, sign-off) | - | 0 (router), deck pass | 10,108 | [11](11-pending-clusters.rst) |
