@@ -6,8 +6,10 @@ Its layout, views and figures come from run ``eco36e``: the flow with the
 pending words placed as clusters (``route36``) and the routed-block repair
 in two rounds (``flow/eco.tcl`` of commit 1196e35), run by ``make signoff``.
 The whole sign-off run on it ended in SIGNOFF PASS, with 28 checks passed
-and the rest not applicable (``runs/signoff.csv``). Release 1.0 was handed
-over from ``eco35e`` before the block passed.
+and the rest not applicable (``runs/signoff.csv``), and ``signoff run
+signoff/siov_engine.toml --release`` on it ended in SIGNOFF PASS with 29
+checks passed, the recorded figures among them. Release 1.0 was handed over
+from ``eco35e`` before the block passed.
 
 What the release contains
 -------------------------

@@ -243,6 +243,12 @@ started by ``make signoff``, took 27 minutes on 12 threads::
      - 603,590 um
      - 624,170 um
 
+``signoff run --release`` on the same database, with its own output folder,
+took 28 minutes on 10 threads and compared the recorded figures too::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS siov_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The ``clk`` skew rose by 6.9 ps at SS and stays under the 80 ps limit. The
 own checks that ``make signoff`` runs afterwards: ``check-floorplan``,
 ``check-slvt``, ``fourstate``, the scan shift and every test target passed,

@@ -129,8 +129,9 @@ Open:
 
 Release 1.1 (`doc/release.rst`) hands the block over from `eco36e`, which
 passes `signoff`, with the views of `make handoff` built from it; every
-read-back passed. The project's own clock-wire check is still open on 13
-trunk nets, listed above.
+read-back passed. `signoff run --release` on `eco36e` ended in SIGNOFF
+PASS (29 checks passed, the recorded figures among them). The project's own
+clock-wire check is still open on 13 trunk nets, listed above.
 
 ## Using the repository
 
