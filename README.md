@@ -122,8 +122,10 @@ Open:
   `scripts/check_floorplan.tcl`. They are kept apart on purpose, so that the
   check does not reuse the code that it checks. It also lists the chain
   tracing that `flow/scan_restitch.tcl` repeats from `flow/scan_stitch.tcl`.
-  Moving it into a shared file would change the placement stage's inputs and
-  rebuild every placement, so it waits for the next change to that stage.
+  Moving it into a shared file changes the placement stage's inputs. The
+  stage changed in this session for the pending-word clusters, and the
+  move was not made with it, so that the signed-off run's inputs stay as
+  recorded. It is not done.
 
 ## Release
 
