@@ -263,4 +263,7 @@ test-check-slvt:
 # Hand-off views
 include flow/handoff.mk
 
+# Testbench checks
+include tests/bench.mk
+
 FORCE:

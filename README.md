@@ -149,6 +149,7 @@ Yosys with read_slang, Icarus Verilog, Verilator, Python 3 and GNU make.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design and the flow's settings against the floorplan and scan targets |
 | `make check-slvt`, `make check-grade`, `make fourstate` | the project's own checks, each with its bad input |
+| `make bench`, `make test-irq-slot-guard` | every bench run with the slot guard of the interrupt generator bound in, and the guard on a planted defect |
 | `make cts`, `make route`, `make final` | clock tree, routing, final report and GDS |
 | `make scan-shift`, `make clock-report` | scan shift through every chain, and clock latency, skew and wire layers, each with a bad-input test target |
 | `make signoff` | everything to GDS, the whole `signoff` run and the own checks |
