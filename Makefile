@@ -263,4 +263,7 @@ test-check-slvt:
 # Hand-off views
 include flow/handoff.mk
 
+# Figures of the integration notes
+include flow/docs.mk
+
 FORCE:

@@ -8,11 +8,12 @@ how to build its views and what the block expects from the top around it.
 The ports and registers themselves are described in the interface
 specification.
 
-Every figure below names the run it comes from. The clock figures are those
-of ``eco36e``, the repaired block of ``route36``, from which the views were
-last built. The port-path table comes from ``route33`` and the other figures
-from ``route32l``, the second full pass, when the views were first built,
-and they are marked so.
+.. include:: generated/run.rst
+
+The tables of these notes hold the figures of run |figures_run|, whose
+release sign-off ended in |figures_verdict|, and of the hand-off views and
+clock report built from the same database. Each table names its run. The
+few figures of earlier runs in the text name theirs.
 
 Hand-off views
 --------------
@@ -87,6 +88,16 @@ needs KLayout's Python module, which it takes from ``PYTHON_EXE``. On
 ``route32l``, ``make handoff test-handoff`` took 11 minutes with two jobs of
 two threads each. Each job's log is in ``handoff/logs``.
 
+The tables of these notes are written into ``doc/generated`` by ``make
+integration-doc DOC_RUN=name``. It reads the release sign-off report
+(``DOC_SIGNOFF``, by default ``build/signoff-release``), the database that
+the report signed off (``DOC_ODB``, the repaired block by default), the
+hand-off views in ``DOC_HANDOFF``, the scan chain file and the clock report.
+The database must be the one whose checksum the report lists. A missing
+file, a missing report section or a line it cannot read stops the target
+before any table is written. ``make test-integration-doc`` runs it on a
+report without its power check, which must be refused.
+
 Long-life grade
 ---------------
 
@@ -106,8 +117,8 @@ and SLVT) and the platform's four SRAM views from
 ``$FLOW_HOME/platforms/asap7/lib/NLDM``, and writes graded copies into the
 ``grade`` folder of the build. Synthesis, every later stage, the sign-off SS
 corner and the SS timing model use the graded copies. The TT and FF views
-are the kit's, unchanged. In ``route32l`` the grade scaled 3,076,448 values
-in 19 files.
+are the kit's, unchanged. In the build of ``eco36e`` the grade scaled
+3,076,448 values in 19 files.
 
 The grade can only tighten. After writing each copy, the script compares it
 line by line with its source and refuses any number that fell below its
@@ -131,74 +142,30 @@ Clocks
    * - Port
      - Period, ``func``
      - Period, ``shift``
-     - Pin
-     - Input capacitance at SS, TT, FF
    * - ``clk``
      - 1,111 ps (900 MHz)
      - 10,000 ps
-     - South edge, M5, x = 1.596 um
-     - 2.35, 2.53, 2.81 fF
    * - ``reg_clk``
      - 5,000 ps (200 MHz), asynchronous to ``clk``
      - 10,000 ps
-     - South edge, M5, x = 42.636 um
-     - 6.18, 6.27, 6.41 fF
 
-The capacitances are those of the ``route32l`` timing models. The block was
-signed off with every input, the clock pins included, driven by a
-``BUFx2_ASAP7_75t_L``, which gives a transition of 16.7 ps at ``clk`` at SS.
-Keep the transition at each clock pin below the block's own clock limit of
-50 ps. A slower edge adds to the insertion delay below.
+.. include:: generated/clock_pins.rst
+
+The block was signed off with every input, the clock pins included, driven
+by a ``BUFx2_ASAP7_75t_L``. Keep the transition at each clock pin below the
+block's own clock limit of 50 ps. A slower edge adds to the insertion delay
+below.
 
 The insertion delay runs from the clock pin to the clock pins of the
-registers and SRAMs. These are the ``eco36e`` figures, from the clock
-report on the flow's extracted parasitics, without the constraints' 5%
-derates.
+registers and SRAMs. The figures come from the clock report (``make
+clock-report``) on the flow's extracted parasitics, without the constraints'
+5% derates. The mean arrival is that of sign-off.
 
-.. list-table:: Insertion delay, run ``eco36e``
-   :header-rows: 1
+.. include:: generated/insertion_delay.rst
 
-   * - Clock
-     - Corner
-     - Earliest (ps)
-     - Latest (ps)
-     - Skew (ps)
-   * - ``clk``
-     - SS
-     - 250.1
-     - 320.2
-     - 70.1
-   * - ``clk``
-     - TT
-     - 193.3
-     - 253.1
-     - 59.8
-   * - ``clk``
-     - FF
-     - 169.0
-     - 225.1
-     - 56.1
-   * - ``reg_clk``
-     - SS
-     - 90.8
-     - 109.5
-     - 18.7
-   * - ``reg_clk``
-     - TT
-     - 64.5
-     - 78.3
-     - 13.7
-   * - ``reg_clk``
-     - FF
-     - 52.3
-     - 63.8
-     - 11.5
-
-Every port budget counts from the clock at the register nearest the mean
-arrival of its clock. At SS in ``eco36e`` that mean is 287.6 ps on ``clk``
-and 101.8 ps on ``reg_clk``. Balance the top's tree to the block's clock
-pins as sinks with these mean insertion delays, so that the top's port
-registers see the clock when the block's do.
+Balance the top's tree to the block's clock pins as sinks with these mean
+insertion delays, so that the top's port registers see the clock when the
+block's do.
 
 The timing models carry the insertion delay. Each has clock-tree-path arcs
 on ``clk`` and ``reg_clk``, and its port arcs include the latency. Time the
@@ -357,30 +324,11 @@ Scan
 
 The block has 16 scan chains. Chains 0 to 14 hold the ``clk`` flops and
 chain 15 the ``reg_clk`` flops, so no chain crosses a domain. Chain ``n``
-runs from ``scan_in[n]`` to ``scan_out[n]``, in placement order. These are
-the lengths of ``route32l``, whose chain order file
-(``siov_engine_scan_chains.tsv`` in the flow's results folder) lists every
-stage.
+runs from ``scan_in[n]`` to ``scan_out[n]``. The chains are stitched in
+placement order and stitched again in the order of the clock tree's leaves,
+and the chain order file in the flow's results folder lists every stage.
 
-.. list-table:: Scan chains, run ``route32l``
-   :header-rows: 1
-
-   * - Chains
-     - Clock
-     - Flops in each
-     - Output
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
-     - ``clk``
-     - 955
-     - Inverted
-   * - 2, 5, 8, 11, 14
-     - ``clk``
-     - 956
-     - As shifted in
-   * - 15
-     - ``reg_clk``
-     - 96
-     - As shifted in
+.. include:: generated/scan_chains.rst
 
 The kit's scan flop has only an inverted output, so each stage takes the
 previous stage's ``QN`` and inverts. A chain with an odd number of flops
@@ -403,31 +351,13 @@ sign-off does.
 Power
 -----
 
-These are the ``route32l`` sign-off figures at TT, for the ``workload``
-bench run in the ``func`` mode at 900 and 200 MHz.
-
-.. list-table:: Power, run ``route32l``
-   :header-rows: 1
-
-   * - Part
-     - Power (mW)
-   * - SRAMs, from their Liberty views
-     - 72.4
-   * - Clock network
-     - 6.8
-   * - Registers
-     - 5.8
-   * - Combinational logic
-     - 3.6
-   * - Total, leakage 1.9 mW of it
-     - 88.7
+.. include:: generated/power.rst
 
 The specification assumes 27 mW for the fourteen SRAMs, that is 3 mW for
 each 256x128 macro and 1.5 mW for each smaller one. The SRAMs' Liberty
-views give more, and the total above, with 72.4 mW in the SRAMs, is the
-power that the drop analysis used. The SRAMs are the platform's
-placeholder macros, so replace both figures once the real SRAMs' power is
-known.
+views give more, and the total above is the power that the drop analysis
+used. The SRAMs are the platform's placeholder macros, so replace both
+figures once the real SRAMs' power is known.
 
 Supply pins and grid
 --------------------
@@ -441,13 +371,10 @@ Inside the block, M1 and M2 rails follow the cell rows, straps run on M5
 and M6 at a 5.4 um pitch and on M7 at 10.8 um, and M8 straps of 1.6 um at a
 21.6 um pitch cross the M9 pins. Each SRAM has M5 straps over its M4 rails.
 
-The static drop of ``route32l`` at sign-off is 1.80% on VDD (12.6 mV) and
-1.74% on VSS (12.2 mV) at 0.7 V and 88.7 mW, worst over the queue-state
-register file at (138.6, 190.9) um. The analysis held each net ideal over
-its eight M9 pins. The budget is 2.5% per rail, 17.5 mV, so the top's grid
-may add at most 0.70% (4.9 mV) on VDD and 0.76% (5.3 mV) on VSS up to the
-block's pins. Connect all sixteen straps along their full length, for
-example with the top's own M9 straps at the same positions.
+.. include:: generated/ir_drop.rst
+
+Connect all sixteen straps along their full length, for example with the
+top's own M9 straps at the same positions.
 
 Placement, orientation and layers
 ---------------------------------
@@ -457,28 +384,9 @@ every side. Signals inside are routed on M2 to M7, and M8 and M9 carry only
 the grid. The abstract covers M1 to M9 with obstructions over the whole
 block, so the top routes nothing across it.
 
-.. list-table:: Signal pins, run ``route32l``
-   :header-rows: 1
+.. include:: generated/signal_pins.rst
 
-   * - Edge
-     - Pins
-     - Layers
-     - Span (um)
-   * - West
-     - 1,192
-     - M4, M6
-     - y = 3.132 to 121.552
-   * - East
-     - 1,027
-     - M4, M6
-     - y = 45.132 to 171.948
-   * - South
-     - 121
-     - M5
-     - x = 1.596 to 118.956
-
-The north edge has no pins. Each pin is 0.24 um deep at the die edge. On
-the west and east edges, consecutive pins alternate between M4 and M6 and
+The north edge has no pins. On the west and east edges, consecutive pins alternate between M4 and M6 and
 stand 0.1 to 0.12 um apart, so each layer carries a pin every 0.2 to
 0.25 um. The pins' wires must leave straight on their layers, so keep the
 top's macros back from the three pin edges far enough for the wires to
@@ -537,53 +445,9 @@ clocks and compares them with the flat block at SS. Setup is the time an
 input must be stable before the clock edge at the block's clock pin, and
 the clock-to-output time counts from that edge with 5 fF on the output.
 
-.. list-table:: Port paths, run ``route33`` (ps)
-   :header-rows: 1
+.. include:: generated/port_paths.rst
 
-   * - Path
-     - Flat SS, derated
-     - Flat SS
-     - Model SS
-     - Model TT
-     - Model FF
-   * - Setup, ``pcie_wr_valid`` (``clk``)
-     - 81.5
-     - 55.8
-     - 55.8
-     - 14.7
-     - -6.0
-   * - Setup, ``dma0_valid`` (``clk``)
-     - -87.2
-     - -108.2
-     - -108.2
-     - -112.4
-     - -120.8
-   * - Setup, ``reg_req`` (``reg_clk``)
-     - 101.4
-     - 90.8
-     - 90.8
-     - 46.8
-     - 27.3
-   * - Clock to output, ``pcie_wr_ready`` (``clk``)
-     - 595.1
-     - 566.8
-     - 568.3
-     - 414.8
-     - 344.0
-   * - Clock to output, ``enq_valid`` (``clk``)
-     - 481.4
-     - 458.5
-     - 459.1
-     - 341.3
-     - 286.9
-   * - Clock to output, ``reg_ack`` (``reg_clk``)
-     - 205.6
-     - 195.9
-     - 198.3
-     - 136.3
-     - 106.6
-
-The SS model agrees with the flat block without derates within 2.2 ps. A
+A
 negative setup means that the data may arrive after the edge at the clock
 pin, because the registers see that edge later.
 
@@ -599,10 +463,9 @@ constraints. There is no model of the ``shift`` mode.
 Open items
 ----------
 
-- The views were rebuilt from ``eco36e``, the repaired block of
-  ``route36`` (``make handoff`` with ``HANDOFF_RESULTS`` at the repair's
-  results). The figures marked ``route32l`` or ``route33`` are from earlier
-  runs and are to be taken again.
+- Two figures in the text are still those of ``route32l``, the time of
+  ``make handoff test-handoff`` and the shift of the port paths under ideal
+  clocks. Take them again with the next hand-off build.
 - ``signoff`` passes on ``eco36e``. 13 trunk nets of ``clk`` leave M6 and
   M7 beyond pin access, 18.2 um in all, which the project's own clock-wire
   check does not accept.
