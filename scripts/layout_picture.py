@@ -1,5 +1,6 @@
 # Layout picture of a database
-# Run: openroad -python -exit scripts/layout_picture.py DATABASE OUT.png [WIDTH]
+# Run: openroad -python -exit scripts/layout_picture.py DATABASE OUT.png [WIDTH] [--clocks]
+# With --clocks, a second panel shows the routed wires of the clk and reg_clk trees by layer.
 import struct
 import sys
 import zlib
@@ -7,9 +8,11 @@ import zlib
 import numpy
 import odb
 
-database_path = sys.argv[1]
-out_path = sys.argv[2]
-width = int(sys.argv[3]) if len(sys.argv) > 3 else 640
+arguments = [word for word in sys.argv[1:] if not word.startswith("--")]
+database_path = arguments[0]
+out_path = arguments[1]
+width = int(arguments[2]) if len(arguments) > 2 else 640
+draw_clocks = "--clocks" in sys.argv[1:]
 
 
 def write_png(path, image):
@@ -57,6 +60,10 @@ for inst in block.getInsts():
     if inst.getMaster().isBlock():
         macros.append(box)
         continue
+
+    # Leave out fill, decaps and taps, which cover a finished block evenly
+    if inst.getMaster().getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+        continue
     placed += 1
     rows, columns = pixels(box)
     density[rows, columns] += 1.0
@@ -90,5 +97,109 @@ for bterm in block.getBTerms():
         image[rows, columns] = (200, 30, 30)
         pins += 1
 
-write_png(out_path, image)
-print(f"layout_picture: {placed} placed cells, {len(macros)} macros, {pins} pins, {width} x {height} pixels to {out_path}")
+if not draw_clocks:
+    write_png(out_path, image)
+    print(f"layout_picture: {placed} placed cells, {len(macros)} macros, {pins} pins, {width} x {height} pixels to {out_path}")
+    sys.exit(0)
+
+# Collect the clock nets from each port through buffers, inverters and clock gates
+clock_nets = []
+for port in ("clk", "reg_clk"):
+    bterm = block.findBTerm(port)
+    if bterm is None or bterm.getNet() is None:
+        print(f"layout_picture: FAIL no net on port {port}")
+        sys.exit(1)
+    pending = [bterm.getNet()]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        clock_nets.append(net)
+        for iterm in net.getITerms():
+            master = iterm.getInst().getMaster()
+            if not iterm.isInputSignal() or not master.getName().startswith(("BUF", "INV", "ICG")):
+                continue
+            for output in iterm.getInst().getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    pending.append(output.getNet())
+
+# Gather the routed wire shapes by layer, without vias
+layer_colours = {"M2": (150, 150, 150), "M3": (60, 160, 60), "M4": (40, 170, 200), "M5": (230, 150, 30),
+                 "M6": (40, 70, 220), "M7": (210, 30, 40)}
+shapes = {layer: [] for layer in layer_colours}
+other_layers = {}
+unrouted = 0
+for net in clock_nets:
+    wire = net.getWire()
+    if wire is None:
+        unrouted += 1
+        continue
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                continue
+            # The iterator reuses its shape, so keep the corners and not the object
+            name = shape.layer.getName()
+            if name in shapes:
+                shapes[name].append(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            else:
+                other_layers[name] = other_layers.get(name, 0) + 1
+
+# Draw the clock panel over a pale core and macro outlines, upper layers last so the trunks stay on top
+panel = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+rows, columns = pixels(core)
+panel[rows, columns] = (246, 246, 246)
+for box in macros:
+    rows, columns = pixels(box)
+    panel[rows, columns] = (232, 224, 210)
+for layer in layer_colours:
+    for box in shapes[layer]:
+        rows, columns = pixels(box)
+
+        # Widen the trunk layers by a pixel to keep them visible over the leaf wiring
+        if layer in ("M6", "M7"):
+            rows = slice(max(rows.start - 1, 0), min(rows.stop + 1, height))
+            columns = slice(max(columns.start - 1, 0), min(columns.stop + 1, width))
+        panel[rows, columns] = layer_colours[layer]
+
+# Legend glyphs, 5 by 7 pixels
+glyphs = {
+    "M": ["10001", "11011", "10101", "10101", "10001", "10001", "10001"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
+    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
+    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
+    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
+    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
+}
+legend = numpy.full((24, 2 * width + 8, 3), 255, dtype=numpy.uint8)
+left = width + 8
+for layer, colour in layer_colours.items():
+    legend[8:16, left:left + 16] = colour
+    left += 20
+    for glyph_index, character in enumerate(layer):
+        for row, bits in enumerate(glyphs[character]):
+            for column, bit in enumerate(bits):
+                if bit == "1":
+                    legend[6 + row * 2:8 + row * 2, left + glyph_index * 12 + column * 2:left + glyph_index * 12 + column * 2 + 2] = (0, 0, 0)
+    left += 36
+
+# Place the panels side by side with the legend beneath
+gap = numpy.full((height, 8, 3), 255, dtype=numpy.uint8)
+picture = numpy.concatenate([numpy.concatenate([image, gap, panel], axis=1), legend], axis=0)
+write_png(out_path, picture)
+lengths = ", ".join(f"{layer} {len(shapes[layer])}" for layer in layer_colours)
+print(f"layout_picture: {placed} placed cells, {len(macros)} macros, {pins} pins; {len(clock_nets)} clock nets, "
+      f"wire shapes {lengths}, {picture.shape[1]} x {picture.shape[0]} pixels to {out_path}")
+if other_layers:
+    print(f"layout_picture: clock wires on layers outside M2 to M7 not drawn: {other_layers}")
+if unrouted:
+    print(f"layout_picture: FAIL {unrouted} clock nets have no routed wire")
+    sys.exit(1)
