@@ -92,11 +92,12 @@ The tables of these notes are written into ``doc/generated`` by ``make
 integration-doc DOC_RUN=name``. It reads the release sign-off report
 (``DOC_SIGNOFF``, by default ``build/signoff-release``), the database that
 the report signed off (``DOC_ODB``, the repaired block by default), the
-hand-off views in ``DOC_HANDOFF``, the scan chain file and the clock report.
-The database must be the one whose checksum the report lists. A missing
-file, a missing report section or a line it cannot read stops the target
-before any table is written. ``make test-integration-doc`` runs it on a
-report without its power check, which must be refused.
+hand-off views in ``DOC_HANDOFF``, the scan chain file and the clock
+report. The database and the hand-off layout must be the ones whose
+checksums the report lists. A missing file, a missing report section or a
+line it cannot read stops the target before any table is written. ``make
+test-integration-doc`` runs it on a report without its power check, which
+must be refused.
 
 Long-life grade
 ---------------
@@ -386,13 +387,13 @@ block, so the top routes nothing across it.
 
 .. include:: generated/signal_pins.rst
 
-The north edge has no pins. On the west and east edges, consecutive pins alternate between M4 and M6 and
-stand 0.1 to 0.12 um apart, so each layer carries a pin every 0.2 to
-0.25 um. The pins' wires must leave straight on their layers, so keep the
-top's macros back from the three pin edges far enough for the wires to
-turn. The block keeps 10 um channels in front of its own SRAM pins for the
-same reason, and that width is a reasonable start. Logic or macros of the top
-may abut the north edge.
+The north edge has no pins. On the west and east edges, consecutive pins
+alternate between M4 and M6 and stand 0.1 to 0.12 um apart, so each layer
+carries a pin every 0.2 to 0.25 um. The pins' wires must leave straight on
+their layers, so keep the top's macros back from the three pin edges far
+enough for the wires to turn. The block keeps 10 um channels in front of
+its own SRAM pins for the same reason, and that width is a reasonable
+start. Logic or macros of the top may abut the north edge.
 
 The block is built and checked in R0. It may be mirrored (MY, MX) or turned
 by 180 degrees (R180), which keeps each pin's layer along its edge, but it
@@ -447,8 +448,7 @@ the clock-to-output time counts from that edge with 5 fF on the output.
 
 .. include:: generated/port_paths.rst
 
-A
-negative setup means that the data may arrive after the edge at the clock
+A negative setup means that the data may arrive after the edge at the clock
 pin, because the registers see that edge later.
 
 The constraint views hold every value as a number and source nothing of the

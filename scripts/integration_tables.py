@@ -96,17 +96,33 @@ def item(entry, name):
     raise Missing(f"the report has no item {name}")
 
 
-def database_matches(report):
+def checksum(path):
     digest = hashlib.sha256()
-    if not os.path.isfile(arguments.database):
-        raise Missing(f"{arguments.database} does not exist")
-    with open(arguments.database, "rb") as stream:
+    if not os.path.isfile(path):
+        raise Missing(f"{path} does not exist")
+    with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
-    hashes = [value for path, value in report.get("inputs", {}).items() if path.endswith(".odb")]
-    if digest.hexdigest() not in hashes:
+    return digest.hexdigest()
+
+
+def signed_off(report, path, suffix):
+    return checksum(path) in [value for name, value in report.get("inputs", {}).items() if name.endswith(suffix)]
+
+
+def database_matches(report):
+    if not signed_off(report, arguments.database, ".odb"):
         raise Missing(f"{arguments.database} is not the database that the report signed off")
     return f"{os.path.basename(arguments.database)} is the signed-off database"
+
+
+# The hand-off layout is a copy of the flow's GDS, which ties the views to the signed-off run
+def handoff_matches(report):
+    layout = os.path.join(arguments.handoff, "siov_engine.gds")
+    if not signed_off(report, layout, ".gds"):
+        raise Missing(f"{layout} is not the layout that the report signed off")
+    log("hand-off layout is the signed-off GDS")
+    return None
 
 
 # Run name for the prose
@@ -435,14 +451,16 @@ try:
 except Missing as error:
     problems.append(("report" if report is None else "database", str(error)))
 
-steps = [("run", run_names, True), ("power", power, True), ("ir_drop", drop, True), ("scan_chains", scan_chains, False),
+steps = [("handoff", handoff_matches, True), ("run", run_names, True), ("power", power, True), ("ir_drop", drop, True), ("scan_chains", scan_chains, False),
          ("port_paths", port_paths, False), ("signal_pins", signal_pins, True), ("clock_pins", clock_pins, False),
          ("insertion_delay", insertion_delay, True)]
 for name, step, needs_report in steps:
     if needs_report and report is None:
         continue
     try:
-        sections[name] = step(report) if needs_report else step()
+        body = step(report) if needs_report else step()
+        if body is not None:
+            sections[name] = body
     except Missing as error:
         problems.append((name, str(error)))
 
