@@ -266,4 +266,7 @@ include flow/handoff.mk
 # Testbench checks
 include tests/bench.mk
 
+# Figures of the integration notes
+include flow/docs.mk
+
 FORCE:
