@@ -59,7 +59,8 @@ STAGE_INPUTS_synth = flow/config.mk flow/libraries.mk flow/synth.mk constraints/
 	$(VERILOG_FILES) "VERILOG_FILES=$(VERILOG_FILES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 STAGE_INPUTS_floorplan = flow/floorplan.mk flow/core_size.tcl flow/pins.tcl \
 	flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
-STAGE_INPUTS_place = flow/place.mk flow/pending_clusters.tcl flow/scan_stitch.tcl flow/place_post.tcl
+STAGE_INPUTS_place = flow/place.mk flow/pending_clusters.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
+	flow/spare_cells.tcl flow/place_post.tcl
 STAGE_INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/scan_restitch.tcl flow/cts_post.tcl
 STAGE_INPUTS_route = flow/route.mk flow/route_pre.tcl flow/clock_trunks.tcl flow/trunk_guides.tcl
 STAGE_INPUTS_final = flow/route.mk flow/final_pre.tcl
@@ -253,6 +254,9 @@ test-check-floorplan: $(RESULTS)/3_place.odb
 	! $(CHECK_ENV) CHECK_SETTINGS="flow/config.mk flow/floorplan.mk flow/place.mk" CHECK_EDIT=tests/cases/floorplan/open_supply.tcl \
 		$(OPENROAD) scripts/check_floorplan.tcl | tee $(WORK_HOME)/test-check-supply.log
 	grep -q "^FAIL supply pins on their supply nets" $(WORK_HOME)/test-check-supply.log
+	! $(CHECK_ENV) CHECK_SETTINGS="flow/config.mk flow/floorplan.mk flow/place.mk" CHECK_EDIT=tests/cases/floorplan/floating_spare.tcl \
+		$(OPENROAD) scripts/check_floorplan.tcl | tee $(WORK_HOME)/test-check-spare.log
+	grep -q "^FAIL spare inputs tied low .* 1 not tied: spare_.*_nand2_[0-9]*/B" $(WORK_HOME)/test-check-spare.log
 
 test-check-slvt:
 	mkdir -p $(WORK_HOME)

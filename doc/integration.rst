@@ -388,10 +388,12 @@ therefore shifts out the inverse of what was shifted in.
 
 Hold ``scan_en`` high to shift and low to capture, and hold ``test_mode``
 high for the whole test. ``test_mode`` keeps both reset synchronizers
-released, and their four asynchronous flops are on no chain. The clock
-gates' test enable is ``scan_en``, so gated registers shift too. Both pins
-must be low in functional operation. The chains shift at 100 MHz on both
-clocks, the ``shift`` mode's period.
+released, and their four asynchronous flops are on no chain. The 180 spare
+flops are on no chain either, with ``D``, ``SI`` and ``SE`` tied low (the
+specification, Floorplan section, Spare cells). The clock gates' test enable
+is ``scan_en``, so gated registers shift too. Both pins must be low in
+functional operation. The chains shift at 100 MHz on both clocks, the
+``shift`` mode's period.
 
 Time ``shift`` with the clock gates' arcs freed of their ``when``
 conditions. OpenSTA passes no clock edge through an ICG whose test enable

@@ -448,6 +448,99 @@ The grid uses M1 and M2 rails, straps on M5 to M7 and top straps on M8 and
 M9, with macro grids on M5 over the macros' M4 pins. The drop is computed
 with 3 mW for each 256x128 macro and 1.5 mW for each smaller one.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let you make a logic fix by changing the metal layers only. They
+are added after global placement, once the scan chains are stitched, in
+groups on a 16 um grid centred on the core. A grid point is used only if it
+lies at least 4 um from every macro and every channel blockage, which keeps
+60 of the grid's 120 points. At that pitch every standard cell away from
+the macros is within 8 um of a group in x and in y, well inside a clock leaf's 20 um span, so a
+fix reaches a spare over a short wire. A finer pitch would spread the same
+cells thinner, and a coarser one would leave the rows between the macros
+without a group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+     - Total
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 120
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 120
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 120
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 2
+     - 120
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 60
+   * - ``mux``
+     - ``AO22x2_ASAP7_75t_R``
+     - 2
+     - 120
+   * - ``buf``
+     - ``BUFx8_ASAP7_75t_R``
+     - 1
+     - 60
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 3
+     - 180
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 60
+
+The 900 spares are 1.5% of the 59,600 cells of the routed block without
+them. They are sized
+for a fix such as a new 32-bit register with its write decode and read-back
+and a gate in a data path. Such a fix takes about 32 flops, 32 muxes to hold
+the register between writes, 32 AOI22 cells to merge it into the read data,
+six NAND2 or NOR2 cells for the address decode, and a gate and a strong
+buffer in the data path. At three flops and two muxes a group, the register
+takes the spares of about 16 groups, a quarter of the block, so a second fix
+of that size can still be made elsewhere. The kit has no 2:1 mux, so an
+AO22 with one of the group's inverters on its select serves as one. Every
+spare is RVT and adds nothing to the SLVT share.
+
+Every input of a group, the flops' ``D``, ``SI`` and ``SE`` included, is
+tied low by the group's own TIELO cell, and every output is left open. With
+``SE`` low the spare flops stay out of scan, and the chain scripts leave
+them off the chains. The gates, the tie cells and the tie nets are
+dont_touch, so the resizer neither removes nor retypes them. The spare flops
+are not dont_touch, because OpenDB refuses to move a pin of a dont_touch
+cell (ODB-0369 and ODB-0370), which would stop the clock tree.
+
+The spare flops' clock pins are on ``clk``. The clock tree therefore hangs
+each of them on the leaf driver of its neighbours, and a flop that a fix
+takes into use already has a balanced clock, so only its ``D`` and ``QN``
+need new wires. A tied clock pin would need a new branch from a leaf driver
+at the time of the fix, which a metal-only change can't balance.
+
+Spares are named ``spare_c<column>r<row>_<kind>_<index>``, counted from the
+southwest grid point. The tie cell is ``spare_c<column>r<row>_tielo`` and
+its net ``spare_c<column>r<row>_low``. To use a spare, you take its inputs
+off the tie net and clear its dont_touch. The floorplan check counts the
+spares by kind against the table and fails if an input is not on its
+group's tie cell, an output is loaded, a flop is on a chain or is clocked by
+anything but ``clk``, the dont_touch flags differ from the above, a spare
+lies more than 6 um from its grid point in x or y, or a spare overlaps a
+macro's 2 um halo or a channel.
+
 Sizing parameter
 ----------------
 

@@ -255,11 +255,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find every register's clock and every scan flop's leaf driver
+# Spare flops are left out: they stay off the chains, with SE, SI and D tied low.
 set domain_of [dict create]
 set leaf_of [dict create]
 set port_of [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set clock_pin [$inst findITerm CLK]
   set clock_net [$clock_pin getNet]
   if {![dict exists $port_of $clock_net]} {

@@ -408,6 +408,151 @@ result "supply pins on their supply nets" \
   [expr {[llength $open_supplies] ? "[llength $open_supplies] open: [lrange $open_supplies 0 4]" : "all $supply_pins"}] \
   [expr {$supply_pins > 0 && ![llength $open_supplies]}]
 
+# Spare cells: mix, ties, open outputs, dont_touch and spread
+if {[catch {
+  set plan {
+    inv    INVx2_ASAP7_75t_R    2
+    nand2  NAND2x1_ASAP7_75t_R  2
+    nor2   NOR2x1_ASAP7_75t_R   2
+    aoi22  AOI22x1_ASAP7_75t_R  2
+    oai22  OAI22x1_ASAP7_75t_R  1
+    mux    AO22x2_ASAP7_75t_R   2
+    buf    BUFx8_ASAP7_75t_R    1
+    flop   SDFHx1_ASAP7_75t_R   3
+    tielo  TIELOx1_ASAP7_75t_R  1
+  }
+  set planned_groups 60
+  set planned_cell [dict create]
+  foreach {kind cell count} $plan {
+    dict set planned_cell $kind $cell
+  }
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Sort the spares by group and kind
+  set groups [dict create]
+  set counts [dict create]
+  set wrong_cells {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {![regexp {^spare_c(\d+)r(\d+)_([a-z0-9]+)(?:_\d+)?$} [$inst getName] -> column row kind] || ![dict exists $planned_cell $kind]} {
+      lappend wrong_cells "[$inst getName] unnamed"
+      continue
+    }
+    dict lappend groups "$column $row" $inst
+    dict incr counts $kind
+    if {[[$inst getMaster] getName] ne [dict get $planned_cell $kind]} {
+      lappend wrong_cells "[$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  set short {}
+  foreach {kind cell count} $plan {
+    set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    if {$found != $count * $planned_groups} {
+      lappend short "$kind $found of [expr {$count * $planned_groups}]"
+    }
+  }
+  result "spare groups" "[dict size $groups] of $planned_groups" [expr {[dict size $groups] == $planned_groups}]
+  result "spare cells by type" [expr {[llength $short] ? $short : $counts}] [expr {![llength $short]}]
+  result "spare cell masters as planned" [expr {[llength $wrong_cells] ? [lrange $wrong_cells 0 4] : "all"}] \
+    [expr {![llength $wrong_cells]}]
+
+  # Every input on its own group's tie cell, every output open, and the flops' clocks on clk
+  set floating {}
+  set driven {}
+  set clocks {}
+  set touch {}
+  set tied 0
+  dict for {key members} $groups {
+    foreach inst $members {
+      set is_flop [string match SDFH* [[$inst getMaster] getName]]
+      if {[$inst isDoNotTouch] == $is_flop} {
+        lappend touch [$inst getName]
+      }
+      foreach iterm [$inst getITerms] {
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            if {![string match TIE* [[$inst getMaster] getName]]} {
+              lappend driven $pin
+            }
+          }
+          continue
+        }
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          if {[clock_port $inst] ne "clk"} {
+            lappend clocks $pin
+          }
+          continue
+        }
+        set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]
+            || ![string match "spare_c[lindex $key 0]r[lindex $key 1]_*" [[$driver getInst] getName]]} {
+          lappend floating $pin
+        } else {
+          incr tied
+        }
+      }
+    }
+  }
+  result "spare inputs tied low" [expr {[llength $floating] ? "[llength $floating] not tied: [lrange $floating 0 4]" : "all $tied"}] \
+    [expr {$tied > 0 && ![llength $floating]}]
+  result "spare outputs open" [expr {[llength $driven] ? "[llength $driven] loaded: [lrange $driven 0 4]" : "all"}] \
+    [expr {![llength $driven]}]
+  result "spare flop clocks on clk" [expr {[llength $clocks] ? "[llength $clocks] elsewhere: [lrange $clocks 0 4]" : "all"}] \
+    [expr {![llength $clocks]}]
+  result "spare dont_touch (gates set, flops free)" [expr {[llength $touch] ? "[llength $touch] wrong: [lrange $touch 0 4]" : "all"}] \
+    [expr {![llength $touch]}]
+
+  # Grid points of the planned pitch, centred on the core
+  set pitch [expr {round([dict get $settings SPARE_PITCH] * $dbu)}]
+  set reach [expr {6 * $dbu}]
+  set x_first [expr {[$core xMin] + ([$core dx] - ([$core dx] / $pitch - 1) * $pitch) / 2}]
+  set y_first [expr {[$core yMin] + ([$core dy] - ([$core dy] / $pitch - 1) * $pitch) / 2}]
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend obstacles [list [$inst getName] [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+        [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list channel [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set far {}
+  set inside {}
+  set farthest 0
+  dict for {key members} $groups {
+    lassign $key column row
+    set x [expr {$x_first + $column * $pitch}]
+    set y [expr {$y_first + $row * $pitch}]
+    foreach inst $members {
+      set box [$inst getBBox]
+      set distance [expr {max(abs(([$box xMin] + [$box xMax]) / 2 - $x), abs(([$box yMin] + [$box yMax]) / 2 - $y))}]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $reach} {
+        lappend far [$inst getName]
+      }
+      foreach obstacle $obstacles {
+        lassign $obstacle name x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          lappend inside "[$inst getName] $name"
+        }
+      }
+    }
+  }
+  result "spares near their grid point" [format "%s (pitch %.0f um, farthest %.2f um, at most %.0f)" \
+    [expr {[llength $far] ? "[llength $far] far: [lrange $far 0 4]" : "all"}] [microns $block $pitch] \
+    [microns $block $farthest] [microns $block $reach]] [expr {![llength $far]}]
+  result "spares clear of macro halos and channels" [expr {[llength $inside] ? [lrange $inside 0 4] : "all"}] \
+    [expr {![llength $inside]}]
+} message]} {
+  result "spare cells" $message 0
+}
+
 # Threshold voltage mix
 set cells 0
 set slvt 0
@@ -429,7 +574,7 @@ if {[catch {
   foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
     dict set domain [$inst getName] [clock_port $inst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend scan_flops $inst
     }
   }
@@ -513,6 +658,9 @@ if {[catch {
     [expr {![llength $domain_misses]}]
   set unchained [expr {[llength $scan_flops] - [dict size $in_chain]}]
   result "scan flops on a chain" "[dict size $in_chain] of [llength $scan_flops]" [expr {$unchained == 0}]
+  set chained_spares [lsearch -all -inline [dict keys $in_chain] spare_*]
+  result "spare flops off the chains" [expr {[llength $chained_spares] ? [lrange $chained_spares 0 4] : "none chained"}] \
+    [expr {![llength $chained_spares]}]
   result "chain ends and loops" [expr {[llength $problems] ? $problems : "clean, [dict size $first_stages] first stages inside chains"}] \
     [expr {![llength $problems]}]
 
