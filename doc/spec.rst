@@ -455,11 +455,10 @@ Spare cells let you make a logic fix by changing the metal layers only. They
 are added after global placement, once the scan chains are stitched, in
 groups on a 16 um grid centred on the core. A grid point is used only if it
 lies at least 4 um from every macro and every channel blockage, which keeps
-60 of the grid's 120 points. At that pitch every standard cell away from
-the macros is within 8 um of a group in x and in y, well inside a clock leaf's 20 um span, so a
-fix reaches a spare over a short wire. A finer pitch would spread the same
-cells thinner, and a coarser one would leave the rows between the macros
-without a group.
+60 of the grid's 120 points. At that pitch every standard cell away from the
+macros is within 8 um of a group in x and in y, well inside a clock leaf's
+20 um span, so a fix reaches a spare over a short wire. A 20 um pitch keeps
+only 42 points clear of the macros.
 
 .. list-table::
    :header-rows: 1
@@ -506,16 +505,15 @@ without a group.
      - 60
 
 The 900 spares are 1.5% of the 59,600 cells of the routed block without
-them. They are sized
-for a fix such as a new 32-bit register with its write decode and read-back
-and a gate in a data path. Such a fix takes about 32 flops, 32 muxes to hold
-the register between writes, 32 AOI22 cells to merge it into the read data,
-six NAND2 or NOR2 cells for the address decode, and a gate and a strong
-buffer in the data path. At three flops and two muxes a group, the register
-takes the spares of about 16 groups, a quarter of the block, so a second fix
-of that size can still be made elsewhere. The kit has no 2:1 mux, so an
-AO22 with one of the group's inverters on its select serves as one. Every
-spare is RVT and adds nothing to the SLVT share.
+them. They are sized for a fix such as a new 32-bit register with its write
+decode and read-back and a gate in a data path. Such a fix takes about 32
+flops, 32 muxes to hold the register between writes, 32 AOI22 cells to merge
+it into the read data, six NAND2 or NOR2 cells for the address decode, and a
+gate and a strong buffer in the data path. At three flops and two muxes a
+group, the register takes the spares of about 16 groups, a quarter of the
+block, so a second fix of that size can still be made elsewhere. The kit has
+no 2:1 mux, so an AO22 with one of the group's inverters on its select
+serves as one. Every spare is RVT and adds nothing to the SLVT share.
 
 Every input of a group, the flops' ``D``, ``SI`` and ``SE`` included, is
 tied low by the group's own TIELO cell, and every output is left open. With
@@ -529,7 +527,8 @@ The spare flops' clock pins are on ``clk``. The clock tree therefore hangs
 each of them on the leaf driver of its neighbours, and a flop that a fix
 takes into use already has a balanced clock, so only its ``D`` and ``QN``
 need new wires. A tied clock pin would need a new branch from a leaf driver
-at the time of the fix, which a metal-only change can't balance.
+at the time of the fix, which adds load and skew to a leaf that was balanced
+without it.
 
 Spares are named ``spare_c<column>r<row>_<kind>_<index>``, counted from the
 southwest grid point. The tie cell is ``spare_c<column>r<row>_tielo`` and
