@@ -2,7 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-NUM_CORES ?= 4
+# The recorded sign-off run used 10 threads for the flow and 12 for the sign-off command
+NUM_CORES ?= 10
 BUILD ?= build/flow
 
 PROJECT_DIR := $(CURDIR)
@@ -62,7 +63,8 @@ STAGE_INPUTS_floorplan = flow/floorplan.mk flow/core_size.tcl flow/pins.tcl \
 STAGE_INPUTS_place = flow/place.mk flow/pending_clusters.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
 	flow/spare_cells.tcl flow/place_post.tcl
 STAGE_INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/scan_restitch.tcl flow/cts_post.tcl
-STAGE_INPUTS_route = flow/route.mk flow/route_pre.tcl flow/clock_trunks.tcl flow/trunk_guides.tcl
+STAGE_INPUTS_route = flow/route.mk flow/route_pre.tcl flow/clock_trunks.tcl flow/trunk_guides.tcl flow/held_nets.tcl \
+	flow/trunk_route.tcl flow/trunk_release.tcl
 STAGE_INPUTS_final = flow/route.mk flow/final_pre.tcl
 
 $(STAMPS)/%.sum: FORCE
@@ -105,7 +107,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 # Slew, capacitance and hold repair of the routed block, with only the changed nets rerouted
 ECO_RESULTS = $(WORK_HOME)/results/asap7/siov_engine/eco
 ECO_LOGS = $(WORK_HOME)/logs/asap7/siov_engine/eco
-STAGE_INPUTS_eco = flow/eco.tcl flow/final_pre.tcl constraints/siov_engine.sdc
+STAGE_INPUTS_eco = flow/eco.tcl flow/held_nets.tcl flow/final_pre.tcl constraints/siov_engine.sdc
 
 .PHONY: eco test-eco-unrouted
 eco: $(ECO_RESULTS)/6_final.gds
@@ -203,19 +205,46 @@ test-trunk-guides: $(RESULTS)/5_route.odb
 	! TRUNK_ODB=$(RESULTS)/5_1_grt.odb $(OPENROAD) tests/cases/clock/low_trunk_guide.tcl 2>&1 | tee $(WORK_HOME)/clock/test-trunk-guides.log
 	grep -q "^Error: .*trunk_guides: trunk guides below M6: " $(WORK_HOME)/clock/test-trunk-guides.log
 
-# Everything from a clean checkout to GDS and the routed-block repair, the sign-off command and the own
-# checks, all on the repaired block
+# Everything from a clean checkout to GDS and the routed-block repair, the hand-off views, the sign-off
+# command and the own checks, all on the repaired block
 ECO_BUILD_RESULTS = $(BUILD)/results/asap7/siov_engine/eco
 SIGNOFF_CORES ?= 12
+OWN_CHECKS = check-floorplan test-check-floorplan check-slvt fourstate clock-report test-clock-report \
+	test-trunk-types test-trunk-guides test-eco-unrouted scan-shift test-scan-shift test-handoff \
+	bench test-irq-slot-guard test-signoff-summary
+OWN_CHECK_SETTINGS = CHECK_SLVT_DESIGN=$(ECO_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_RESULTS)/6_final.odb \
+	SCAN_CHAIN_FILE=$(RESULTS)/siov_engine_scan_chains_cts.tsv CLOCK_ODB=$(ECO_RESULTS)/6_final.odb \
+	CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_RESULTS=$(ECO_RESULTS)
+OWN_CHECK_DIR = $(WORK_HOME)/own-checks
+
+.PHONY: own-checks test-signoff-summary
 
 signoff: eco
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS)
 	-signoff run signoff/siov_engine.toml -j $(SIGNOFF_CORES) -D results=$(ECO_BUILD_RESULTS) -D grade=$(BUILD)/grade \
-		--record --out build/signoff-full | tee $(WORK_HOME)/signoff.log
-	-$(MAKE) -k --no-print-directory check-floorplan check-slvt fourstate clock-report test-clock-report test-trunk-types test-trunk-guides test-eco-unrouted \
-		scan-shift test-scan-shift CHECK_SLVT_DESIGN=$(ECO_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_RESULTS)/6_final.odb \
-		SCAN_CHAIN_FILE=$(RESULTS)/siov_engine_scan_chains_cts.tsv CLOCK_ODB=$(ECO_RESULTS)/6_final.odb \
-		CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef 2>&1 | tee $(WORK_HOME)/own-checks.log
-	grep -q "^SIGNOFF PASS" $(WORK_HOME)/signoff.log
+		-D handoff=$(BUILD)/handoff --record --out build/signoff-full | tee $(WORK_HOME)/signoff.log
+	-$(MAKE) --no-print-directory own-checks
+	$(PYTHON) scripts/signoff_summary.py $(WORK_HOME)/signoff.log $(OWN_CHECK_DIR)/status signoff/pending
+
+# Each own check in its own make, with its exit status kept for the summary
+own-checks:
+	rm -rf $(OWN_CHECK_DIR)
+	mkdir -p $(OWN_CHECK_DIR)
+	for check in $(OWN_CHECKS); do \
+		start=$$SECONDS; \
+		$(MAKE) --no-print-directory $$check $(OWN_CHECK_SETTINGS) > $(OWN_CHECK_DIR)/$$check.log 2>&1; \
+		status=$$?; \
+		echo "$$check $$status $$((SECONDS - start))" >> $(OWN_CHECK_DIR)/status; \
+		echo "own-checks: $$check exit $$status in $$((SECONDS - start)) s"; \
+	done
+
+# Summary on a bad input: an own check fails that no pending row lists
+test-signoff-summary:
+	mkdir -p $(WORK_HOME)
+	! $(PYTHON) scripts/signoff_summary.py tests/cases/summary/signoff.log tests/cases/summary/status \
+		tests/cases/summary/pending | tee $(WORK_HOME)/test-signoff-summary.log
+	grep -q "^SUMMARY FAIL 1 own checks failed that signoff/pending does not list: fourstate" \
+		$(WORK_HOME)/test-signoff-summary.log
 
 # Floorplan and scan check
 CHECK_ENV = CHECK_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CHECK_PLACED_ODB=$(RESULTS)/3_place.odb \

@@ -1,0 +1,128 @@
+# Trunk routing ahead of the signal nets
+# Routed with the rest, the detailed router joins nearby leaf drivers of one mid buffer on M3 and M4 and
+# runs along M5 in place of M7, since a via stack to M6 costs more than a short low wire. The trunk nets
+# are therefore routed alone first, with M2 to M5 blocked except in a window around each pin, and
+# then held as special wires while the other nets are routed (flow/trunk_release.tcl gives them back).
+source [file join [file dirname [info script]] clock_trunks.tcl]
+source [file join [file dirname [info script]] held_nets.tcl]
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_nets [clock_trunk_nets $block]
+set trunk_low [lmap name {M2 M3 M4 M5} {$tech findLayer $name}]
+set window_x [expr {round(0.6 * $dbu)}]
+set window_y [expr {round(0.8 * $dbu)}]
+
+# Hold every other signal net
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[lsearch -exact $trunk_nets $net] >= 0} continue
+  lappend held [hold_net $net]
+}
+puts "trunk_route: [llength $trunk_nets] trunk nets, [llength $held] other nets held"
+
+# Pin windows
+set windows {}
+foreach net $trunk_nets {
+  set boxes [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+  foreach box $boxes {
+    lappend windows [list [expr {[$box xMin] - $window_x}] [expr {[$box yMin] - $window_y}] \
+      [expr {[$box xMax] + $window_x}] [expr {[$box yMax] + $window_y}]]
+  }
+}
+
+# Block M2 to M5 outside the windows, band by band
+set die [$block getDieArea]
+set edges [list [$die yMin] [$die yMax]]
+foreach window $windows {
+  lappend edges [lindex $window 1] [lindex $window 3]
+}
+set edges [lsort -integer -unique $edges]
+set obstructions {}
+set open {}
+for {set band 0} {$band < [llength $edges] - 1} {incr band} {
+  set y0 [lindex $edges $band]
+  set y1 [lindex $edges [expr {$band + 1}]]
+  if {$y0 < [$die yMin] || $y1 > [$die yMax]} continue
+  set spans {}
+  foreach window $windows {
+    lassign $window wx0 wy0 wx1 wy1
+    if {$wy0 <= $y0 && $wy1 >= $y1} {
+      lappend spans [list [expr {max($wx0, [$die xMin])}] [expr {min($wx1, [$die xMax])}]]
+    }
+  }
+  set gaps {}
+  set x [$die xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span sx0 sx1
+    if {$sx0 > $x} {
+      lappend gaps "$x $sx0"
+    }
+    set x [expr {max($x, $sx1)}]
+  }
+  if {$x < [$die xMax]} {
+    lappend gaps "$x [$die xMax]"
+  }
+  set next {}
+  foreach gap $gaps {
+    if {[dict exists $open $gap]} {
+      dict set next $gap [dict get $open $gap]
+      dict unset open $gap
+    } else {
+      dict set next $gap $y0
+    }
+  }
+  dict for {gap start} $open {
+    lappend obstructions [list {*}[split $gap] $start $y0]
+  }
+  set open $next
+  set open_top $y1
+}
+dict for {gap start} $open {
+  lappend obstructions [list {*}[split $gap] $start $open_top]
+}
+set blockages {}
+if {[info exists ::env(TRUNK_WINDOWS)] && !$::env(TRUNK_WINDOWS)} {
+  set obstructions {}
+}
+foreach rect $obstructions {
+  lassign $rect x0 x1 y0 y1
+  foreach layer $trunk_low {
+    lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+}
+puts "trunk_route: [llength $windows] pin windows, [llength $blockages] blockages on M2 to M5"
+
+# Route the trunks
+clear_pin_access $block
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_trunk_drc.rpt -verbose 1 {*}[expr {[info exists ::env(TRUNK_ROUTE_ARGS)] ? $::env(TRUNK_ROUTE_ARGS) : ""}]
+foreach obstruction $blockages {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Stop on an open or a violation among the trunks
+set unrouted {}
+foreach net $trunk_nets {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "trunk_route: [llength $unrouted] trunk nets unrouted: [lrange $unrouted 0 9]"
+}
+set report [open $::env(REPORTS_DIR)/5_2_trunk_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $report]]
+close $report
+if {$violations} {
+  error "trunk_route: $violations violations among the trunk nets, see 5_2_trunk_drc.rpt"
+}
+
+# Give the other nets back, and hold the trunks as fixed metal until the other nets are routed
+foreach entry $held {
+  release_net $entry
+}
+set ::trunk_held [lmap net $trunk_nets {hold_net $net}]
+clear_pin_access $block
+puts "trunk_route: [llength $::trunk_held] trunk nets routed and held"
