@@ -374,6 +374,20 @@ width between 32 and 160 nm, so the rule gives spacing only. The nets into
 the leaf drivers keep the default rule, because with every trunk net spaced
 the global router overflowed on M6 and M7.
 
+The detailed router leaves a guide where a low wire is cheaper than a via
+stack, and routed with the other nets it joined nearby leaf drivers of one
+mid buffer on M3 and M4 and ran along M5 in place of M7. The trunk nets are
+therefore routed first and alone (``flow/trunk_route.tcl``). Every other
+signal net is held as a special net without guides, and M2 to M5 are
+blocked except in a window of 0.6 um either side of each trunk pin and
+0.8 um above and below it, which leaves room for the via stack to step
+around a power strap. The trunks are then held as special wires, shape for
+shape, while the other nets are routed, and given back as routing
+afterwards (``flow/trunk_release.tcl``). If a trunk is left open or with a
+violation after twelve repair iterations, the flow says so and routes the
+trunks with the other nets instead, and the clock-wire check then reports
+them.
+
 The crossings between ``clk`` and ``reg_clk`` are two-flop synchronizers on
 the request and acknowledge levels, with data held stable by the four-phase
 protocol and qualified by those levels, plus a reset synchronizer in each

@@ -13,3 +13,7 @@ export CAP_MARGIN = 20
 # Wider spacing on M6 and M7 for the upper trunk nets, from the pin down to the mid buffers' inputs
 # (flow/route_pre.tcl). On all trunk nets it overflowed the global router.
 export CLOCK_TRUNK_SPACING = 0.064
+
+# Route the trunk nets alone before the signal nets, and hold them while the others are routed
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_release.tcl

@@ -1,71 +1,9 @@
 # Scan chains by clock leaf
 
-proc restitch_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 proc restitch_is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc restitch_single_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs $iterm
-    }
-  }
-  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
-}
-
-# Trace a clock pin to its port through buffers, inverters and clock gates.
-proc restitch_clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [restitch_driver $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set input [$inst findITerm CLK]
-    } else {
-      set input [restitch_single_input $inst]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# Register behind a net, through single-input cells
-proc restitch_register_source {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver [restitch_driver $net]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set input [restitch_single_input $inst]
-    if {$input eq "NULL"} {
-      return NULL
-    }
-    set net [$input getNet]
-  }
-  return NULL
 }
 
 # Scan inputs and scan_out ports behind a net, through buffers. The buffers passed are added to the
@@ -122,7 +60,7 @@ proc restitch_report {label chains leaf_of dbu} {
     lassign $chain index clock members head tail
     set breaks 0
     set wire 0
-    lassign [restitch_pin_xy [restitch_driver $head]] x y
+    lassign [restitch_pin_xy [net_driver $head]] x y
     foreach inst $members {
       lassign [restitch_pin_xy [$inst findITerm SI]] next_x next_y
       incr wire [expr {abs($next_x - $x) + abs($next_y - $y)}]
@@ -265,11 +203,11 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   set clock_net [$clock_pin getNet]
   if {![dict exists $port_of $clock_net]} {
-    dict set port_of $clock_net [restitch_clock_port $clock_pin]
+    dict set port_of $clock_net [clock_port $clock_pin]
   }
   dict set domain_of $inst [dict get $port_of $clock_net]
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set driver [restitch_driver [$clock_pin getNet]]
+  set driver [net_driver [$clock_pin getNet]]
   if {$driver ne "NULL"} {
     dict set leaf_of $inst [[$driver getInst] getName]
   } else {
@@ -280,7 +218,7 @@ foreach inst [$block getInsts] {
 # Find the first stages of synchronizers
 set first_stages [dict create]
 dict for {inst leaf} $leaf_of {
-  set source [restitch_register_source [[$inst findITerm D] getNet]]
+  set source [register_source [[$inst findITerm D] getNet]]
   if {$source ne "NULL" && [dict get $domain_of $source] ne [dict get $domain_of $inst]} {
     dict set first_stages $inst 1
   }
@@ -313,13 +251,13 @@ for {set index 0} {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} 
 
   # Keep the buffers that serve scan_out alone, and move only the first of them later.
   set out_net [[lindex $targets 0] getNet]
-  set driver [restitch_driver $out_net]
+  set driver [net_driver $out_net]
   if {$driver eq "NULL" || ![restitch_is_buffer [$driver getInst]]} {
     error "scan_restitch: scan_out\[$index\] is not driven by a buffer"
   }
   set tail [[$driver getInst] findITerm A]
   while {[llength [[$tail getNet] getITerms]] == 2} {
-    set previous [restitch_driver [$tail getNet]]
+    set previous [net_driver [$tail getNet]]
     if {$previous eq "NULL" || ![restitch_is_buffer [$previous getInst]]} break
     set tail [[$previous getInst] findITerm A]
   }
@@ -374,7 +312,7 @@ dict for {clock flops} $pools {
   for {set stripe 0} {$stripe < $stripes} {incr stripe} {
     lassign [lindex $clock_chains $stripe] index clock old_members head tail
     set stripe_flops [lrange $sequence [expr {$stripe * $total / $stripes}] [expr {($stripe + 1) * $total / $stripes - 1}]]
-    set start [restitch_pin_xy [restitch_driver $head]]
+    set start [restitch_pin_xy [net_driver $head]]
     set walk [restitch_order $stripe_flops $start [restitch_pin_xy $tail] $penalty]
     set members [lmap flop $walk {lindex $flop 0}]
 

@@ -84,9 +84,6 @@ dict for {gap start} $open {
   lappend obstructions [list {*}[split $gap] $start $open_top]
 }
 set blockages {}
-if {[info exists ::env(TRUNK_WINDOWS)] && !$::env(TRUNK_WINDOWS)} {
-  set obstructions {}
-}
 foreach rect $obstructions {
   lassign $rect x0 x1 y0 y1
   foreach layer $trunk_low {
@@ -95,28 +92,36 @@ foreach rect $obstructions {
 }
 puts "trunk_route: [llength $windows] pin windows, [llength $blockages] blockages on M2 to M5"
 
-# Route the trunks
+# Route the trunks, with a cap on the repair iterations, since trunks alone converged in four
 clear_pin_access $block
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_trunk_drc.rpt -verbose 1 {*}[expr {[info exists ::env(TRUNK_ROUTE_ARGS)] ? $::env(TRUNK_ROUTE_ARGS) : ""}]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_trunk_drc.rpt -droute_end_iter 12 -verbose 1
 foreach obstruction $blockages {
   odb::dbObstruction_destroy $obstruction
 }
 
-# Stop on an open or a violation among the trunks
-set unrouted {}
+# Fall back to routing the trunks with the rest on an open or a violation among them
+set unrouted 0
 foreach net $trunk_nets {
   if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
+    incr unrouted
   }
-}
-if {[llength $unrouted]} {
-  error "trunk_route: [llength $unrouted] trunk nets unrouted: [lrange $unrouted 0 9]"
 }
 set report [open $::env(REPORTS_DIR)/5_2_trunk_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $report]]
 close $report
-if {$violations} {
-  error "trunk_route: $violations violations among the trunk nets, see 5_2_trunk_drc.rpt"
+if {$unrouted || $violations} {
+  puts "trunk_route: FALLBACK $unrouted trunk nets open and $violations violations, so the trunks are routed with the other nets"
+  foreach net $trunk_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach entry $held {
+    release_net $entry
+  }
+  set ::trunk_held {}
+  clear_pin_access $block
+  return
 }
 
 # Give the other nets back, and hold the trunks as fixed metal until the other nets are routed

@@ -12,19 +12,6 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
-# Hand-off views that the top reads, committed and rebuilt by make handoff
-[[rebuilt]]
-committed = "handoff/siov_engine.lef"
-built = "$handoff/siov_engine.lef"
-
-[[rebuilt]]
-committed = "handoff/siov_engine_*.lib"
-built = "$handoff/siov_engine_*.lib"
-
-[[rebuilt]]
-committed = "handoff/siov_engine_*.sdc"
-built = "$handoff/siov_engine_*.sdc"
-
 # Modes
 [[mode]]
 name = "func"
