@@ -18,6 +18,11 @@ standard-cell density in blue. The clock enters at the southwest corner.
 checks is still open: 13 trunk nets of `clk` leave M6 and M7 beyond pin
 access (listed below and in `signoff/pending`).
 
+The flow has changed since `eco36e`: spare cells, trunk routing ahead of
+the signal nets and a summary at the end of `make signoff` (see Status).
+No full run of the changed flow has been made yet, so the table below still
+reads `eco36e`, and release 1.2 is not made.
+
 ## Targets and results
 
 Figures at the graded slow corner unless stated. `route36` is the flow from
@@ -36,7 +41,8 @@ own checks, at commit f02a8e2.
 | Port budgets, skew at port registers | within 5% of the period of the mean arrival | 28.7 ps of 55.6 on `clk` at SS, 0 of 2,178 port registers over, both modes, every corner, sign-off | eco36e | f02a8e2 |
 | Clock tree skew | 80 ps | 70.1 ps on `clk` at SS, 59.8 at TT, 56.1 at FF; 18.7, 13.7 and 11.5 ps on `reg_clk` (extracted, `make clock-report`) | eco36e | f02a8e2 |
 | Clock insertion delay | 350 ps | 320.2 ps on `clk` at SS, 253.1 at TT, 225.1 at FF; 109.5 ps on `reg_clk` at SS | eco36e | f02a8e2 |
-| Clock trunks on M6 and M7 | none below M6 beyond pin access | 13 trunk nets, 18.2 um beyond the pin allowance, all into leaf drivers (route35: 15 nets, 84.4 um; route33: 37 nets, 767.2 um), `scripts/clock_wires.py` | route36 | 42fa3bb |
+| Clock trunks on M6 and M7 | none below M6 beyond pin access | 13 trunk nets, 18.2 um beyond the pin allowance, all into leaf drivers (route35: 15 nets, 84.4 um; route33: 37 nets, 767.2 um), `scripts/clock_wires.py`. Trunks routed alone with windows (`trunk4`, on route36's global route, trunk step only): 3 nets, 4.0 um, measured on the held shapes | route36 | 42fa3bb |
+| Spare cells | about 1% to 2% of the cells | 900 spares in 60 groups on a 16 um grid (1.5%), placed and through the clock tree in trial `spare1`; not yet routed | spare1 | 135084a |
 | Throughput | 100% | 100% (`bench_throughput_pct`), sign-off | eco36e | f02a8e2 |
 | Enqueue latency | 6 cycles at most | 4 cycles (`bench_enqueue_latency_cycles`), sign-off | eco36e | f02a8e2 |
 | Placed cells | about 50,000 | 53,440 without taps after placement (place32), 59,567 after the repair, at the smallest accepted `COMBINER_ENTRIES` (32) | eco36e | f02a8e2 |
@@ -100,6 +106,30 @@ Closed:
   and timing models by corner, each written in a session of its own and read
   back by a tool; the pin order (`doc/pin_order.rst`) and the integration
   notes (`doc/integration.rst`), rebuilt from `eco36e`.
+- Spare cells (`flow/spare_cells.tcl`, the specification's floorplan
+  section): 60 groups of 15 cells and a tie cell on a 16 um grid, inputs
+  tied low, outputs open, gates dont_touch, flops on `clk` and on no scan
+  chain. `make check-floorplan` counts them by kind and place and fails on
+  a spare with a floating input (`make test-check-floorplan`). In trial
+  `spare1` (placement and clock tree only, 4 threads) the tree built with
+  them, the chains were unchanged and setup after the tree was +7.2 ps.
+- `make signoff` builds the hand-off views before the sign-off command and
+  ends with one summary of the verdict and each own check
+  (`scripts/signoff_summary.py`). It fails on an own check that
+  `signoff/pending` does not list, which `make test-signoff-summary` shows
+  on a planted failure. `NUM_CORES` defaults to 10, the recorded run's count.
+- The slot guard of the interrupt generator
+  (`tests/bench/siov_irq_slot_guard.sv`): the condition that makes the
+  surviving mutant at `siov_irq.sv` line 195 harmless holds in all ten
+  bench runs (`make bench`), and a planted defect fails it
+  (`make test-irq-slot-guard`). The mutant alone cannot make it fire, since
+  the guard watches the condition and not the mutant's effect. The sign-off
+  bench refuses a bench that reaches inside the design, so the guard runs in
+  the project's own bench script, not in `signoff`.
+- The integration notes take their tables from one run through
+  `make integration-doc` (`scripts/integration_tables.py`, now `eco36e`),
+  and `make worst-paths` and `make picture-clocks` write a run record's
+  worst endpoints and its clock wires by layer (`runs/11-pending-clusters.rst`).
 - CI (`.ci/run`), green on a clean checkout with an empty HOME: 7 passed
   and 0 failed in 37 minutes at commit f02a8e2 (32 minutes at 42fa3bb).
 
@@ -107,10 +137,23 @@ Open:
 - 13 trunk nets of `clk` still leave M6 and M7 beyond pin access, 18.2 um
   in all (`route36`; 15 nets and 84.4 um in `route35`, 37 nets and 767.2 um
   in `route33`). All 13 feed leaf drivers, and each is within 4.1 um of its
-  allowance. Three different attempts are recorded: typing every trunk as
-  clock, lifting the guides to M6 and M7, and spacing the upper trunks. The
-  item stays in `signoff/pending` with this figure, and `make clock-report`
+  allowance. The detailed router leaves the guides there: between two leaf
+  drivers a few um apart it runs up to 4 um of M4 through routing cells
+  that have no M4 guide (`clk_mid79` at y = 98.5 um), since a low wire costs
+  less than two via stacks. Three attempts acted on the global route
+  (typing, guides, spacing). The fourth, in the flow now
+  (`flow/trunk_route.tcl`), routes the trunks alone with M2 to M5 blocked
+  outside a window round each pin, then holds them while the rest is
+  routed. On route36's global route the trunk step alone left 3 nets over,
+  4.0 um in all (measured on the held shapes, which count the patches too);
+  its detailed route of the other nets, the repair and sign-off have not
+  run yet. The item stays in `signoff/pending`, and `make clock-report`
   fails on it.
+- No full run of the current flow (spare cells, trunk routing, the shared
+  chain tracing, the new summary) has been made. The committed hand-off
+  views and their `[[rebuilt]]` entries wait for that run, since a view can
+  only be committed from the database that it is checked against. Release
+  1.2 is not made.
 - Two mutants survive (`siov_reg_front.sv` line 72 and `siov_irq.sv` line
   195), and both are equivalent at the specified clocks: the first only lets
   the front end start the next access up to two `reg_clk` cycles sooner, and
@@ -118,14 +161,16 @@ Open:
   next sample while `clk` runs at its specified frequency; the second's
   condition cannot occur from reset, because a retry never meets a
   completion with its interrupt disabled in the update stage.
-- `duplicates` lists helper procedures shared by `flow/scan_stitch.tcl` and
+- `duplicates` lists helper procedures shared by `flow/scan_trace.tcl` and
   `scripts/check_floorplan.tcl`. They are kept apart on purpose, so that the
-  check does not reuse the code that it checks. It also lists the chain
-  tracing that `flow/scan_restitch.tcl` repeats from `flow/scan_stitch.tcl`.
-  Moving it into a shared file changes the placement stage's inputs. The
-  stage changed in this session for the pending-word clusters, and the
-  move was not made with it, so that the signed-off run's inputs stay as
-  recorded. It is not done.
+  check does not reuse the code that it checks. The chain tracing of the
+  two scan scripts is now one file, `flow/scan_trace.tcl`; CI places the
+  design with it, and the chain reorder after the tree has not run with it.
+- Found with the slot guard: started from a random state, the RTL's own
+  `count_within_size` assertion (`siov_combiner.sv` line 265) fires before
+  the first reset, since its `disable iff` covers only the reset. The
+  sign-off bench starts from zeros and does not see it. The RTL is frozen
+  and is not changed.
 
 ## Release
 
@@ -152,14 +197,17 @@ Yosys with read_slang, Icarus Verilog, Verilator, Python 3 and GNU make.
 | `make bench`, `make test-irq-slot-guard` | every bench run with the slot guard of the interrupt generator bound in, and the guard on a planted defect |
 | `make cts`, `make route`, `make final` | clock tree, routing, final report and GDS |
 | `make scan-shift`, `make clock-report` | scan shift through every chain, and clock latency, skew and wire layers, each with a bad-input test target |
-| `make signoff` | everything to GDS, the whole `signoff` run and the own checks |
+| `make signoff` | everything to GDS, the hand-off views, the whole `signoff` run, the own checks and their summary |
+| `make integration-doc`, `make worst-paths`, `make picture-clocks` | the integration notes' tables, a run's worst endpoints and its clock wires by layer, from a release run (`DOC_RUN`) |
 | `make eco` | slew, capacitance and hold repair of the routed block, with only the changed nets rerouted |
 | `make handoff`, `make test-handoff` | the hand-off views, each read back, and the read-backs on planted defects |
 | `make clock-wires-doc` | the routed clock-wire report, `doc/clock_wires.rst`, from the final database |
 
 Every stage is rebuilt when the content of its inputs changes. The build
-goes to `build/flow` (set `BUILD` to move it) and uses 4 threads (set
-`NUM_CORES`); runs repeat exactly at a fixed thread count.
+goes to `build/flow` (set `BUILD` to move it) and uses 10 threads for the
+flow and 12 for the sign-off command (set `NUM_CORES` and `SIGNOFF_CORES`),
+the counts of the recorded run; runs repeat exactly at a fixed thread
+count.
 
 ## Contents
 

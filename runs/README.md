@@ -47,3 +47,7 @@ Each run has a short record beside this table.
 | route36 | 87ae50c to the clock tree, 42fa3bb from global routing | detailed route, GDS | 59,552 | 0 (+8.2, global route) | 0 | +2.1 (flow's extraction, before the repair) | 0 | 0 (router) | 10,273 | [11](11-pending-clusters.rst) |
 | eco36a to eco36d | 9765963 to 0a1c7fe on route36 | routed-block repair, stopped or superseded | - | - | - | - | - | - | - | [11](11-pending-clusters.rst) |
 | eco36e | 1196e35 on route36, from make signoff at f02a8e2 | routed-block repair in two rounds, GDS, whole sign-off run (SIGNOFF PASS), own checks | 59,567 | 0 (+16.0, extracted, sign-off) | 0 | +4.2 (extracted, sign-off) | - | 0 (router), deck pass | 10,108 | [11](11-pending-clusters.rst) |
+| spare1 | 135084a (spare branch) | placement and clock tree with 900 spare cells, 4 threads | 61,262 instances after placement | 0 (+7.2, after the tree's repair) | 0 | +5.8 (after the tree) | - | - | - | [12](12-trunk-routing.rst) |
+| trunk3 | 8c55348's trunk step without windows, on route36's global route | trunk nets alone, detailed route | - | - | - | - | - | 0 (router, trunks only) | - | [12](12-trunk-routing.rst) |
+| trunk4 | 8c55348's trunk step, windows 0.6 by 0.8 um, on route36's global route | trunk nets alone, detailed route | - | - | - | - | - | 0 (router, trunks only) | - | [12](12-trunk-routing.rst) |
+| trunk5 | as trunk4 with windows 0.3 by 0.5 um | trunk nets alone, 12 iterations, fell back | - | - | - | - | - | 10 (router, trunks only) | - | [12](12-trunk-routing.rst) |
