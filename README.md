@@ -130,8 +130,10 @@ Closed:
   `make integration-doc` (`scripts/integration_tables.py`, now `eco36e`),
   and `make worst-paths` and `make picture-clocks` write a run record's
   worst endpoints and its clock wires by layer (`runs/11-pending-clusters.rst`).
-- CI (`.ci/run`), green on a clean checkout with an empty HOME: 7 passed
-  and 0 failed in 37 minutes at commit f02a8e2 (32 minutes at 42fa3bb).
+- CI (`.ci/run`), green on a clean checkout with an empty HOME: 8 passed
+  and 0 failed in 38 minutes at commit 8c55348, placement with the spare
+  cells and the shared chain tracing among them (only the README and run
+  records changed after it).
 
 Open:
 - 13 trunk nets of `clk` still leave M6 and M7 beyond pin access, 18.2 um
