@@ -38,6 +38,20 @@ trunk4   0.6 by 0.8       4           0            3             4.0 um
 trunk5   0.3 by 0.5       12          10, fell back -            -
 =======  ===============  ==========  ===========  ============  =========
 
+The trunk step's log in ``trunk4``::
+
+    trunk_route: 176 trunk nets, 61456 other nets held
+    trunk_route: 1855 pin windows, 13088 blockages on M2 to M5
+    [INFO DRT-0199]   Number of violations = 413.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    trunk_route: 176 trunk nets routed and held
+
+No layout picture was made of these trials, since only the trunks were
+routed. The pending row's key is now ``clock-report``, the own check that
+fails on it, so that the summary of ``make signoff`` finds it.
+
 Routed alone without windows, the trunks are no better, so the cost model
 and not congestion takes them low. With windows of 0.6 um either side and
 0.8 um above and below each pin, the trunk step took 20 minutes and
