@@ -63,8 +63,8 @@ STAGE_INPUTS_floorplan = flow/floorplan.mk flow/core_size.tcl flow/pins.tcl \
 STAGE_INPUTS_place = flow/place.mk flow/pending_clusters.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
 	flow/spare_cells.tcl flow/place_post.tcl
 STAGE_INPUTS_cts = flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/scan_trace.tcl flow/scan_restitch.tcl flow/cts_post.tcl
-STAGE_INPUTS_route = flow/route.mk flow/route_pre.tcl flow/clock_trunks.tcl flow/trunk_guides.tcl flow/held_nets.tcl \
-	flow/trunk_route.tcl flow/trunk_release.tcl
+STAGE_INPUTS_route = flow/route.mk flow/route_pre.tcl flow/clock_trunks.tcl flow/global_route_post.tcl \
+	flow/trunk_guides.tcl flow/held_nets.tcl flow/trunk_route.tcl flow/trunk_hold.tcl flow/trunk_release.tcl
 STAGE_INPUTS_final = flow/route.mk flow/final_pre.tcl
 
 $(STAMPS)/%.sum: FORCE

@@ -1,7 +1,7 @@
 # Routing and final report
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/trunk_guides.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 
@@ -14,6 +14,7 @@ export CAP_MARGIN = 20
 # (flow/route_pre.tcl). On all trunk nets it overflowed the global router.
 export CLOCK_TRUNK_SPACING = 0.064
 
-# Route the trunk nets alone before the signal nets, and hold them while the others are routed
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_route.tcl
+# Route the trunk nets alone at the end of global routing (flow/global_route_post.tcl), and hold them
+# while the others are routed
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_hold.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/trunk_release.tcl

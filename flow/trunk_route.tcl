@@ -1,8 +1,11 @@
-# Trunk routing ahead of the signal nets
+# Trunk routing ahead of the signal nets, the last step of global routing (flow/global_route_post.tcl)
 # Routed with the rest, the detailed router joins nearby leaf drivers of one mid buffer on M3 and M4 and
 # runs along M5 in place of M7, since a via stack to M6 costs more than a short low wire. The trunk nets
-# are therefore routed alone first, with M2 to M5 blocked except in a window around each pin, and
-# then held as special wires while the other nets are routed (flow/trunk_release.tcl gives them back).
+# are therefore routed alone first, with M2 to M5 blocked except in a window around each pin. The
+# detailed routing stage then holds them as special wires while it routes the other nets
+# (flow/trunk_hold.tcl) and gives them back after (flow/trunk_release.tcl). The two routes run in
+# separate sessions, since the detailed router keeps its first call's view of the nets: a second call
+# in one session took the nets held in the first as special and stopped on their guides (DRT-0218).
 source [file join [file dirname [info script]] clock_trunks.tcl]
 source [file join [file dirname [info script]] held_nets.tcl]
 
@@ -119,15 +122,13 @@ if {$unrouted || $violations} {
   foreach entry $held {
     release_net $entry
   }
-  set ::trunk_held {}
   clear_pin_access $block
   return
 }
 
-# Give the other nets back, and hold the trunks as fixed metal until the other nets are routed
+# Give the other nets back with their guides
 foreach entry $held {
   release_net $entry
 }
-set ::trunk_held [lmap net $trunk_nets {hold_net $net}]
 clear_pin_access $block
-puts "trunk_route: [llength $::trunk_held] trunk nets routed and held"
+puts "trunk_route: [llength $trunk_nets] trunk nets routed"
