@@ -351,6 +351,24 @@ reference register of the port budgets. The hand-off build takes the
 condition off the graded SEQ views for both modes' constraints, as
 sign-off does.
 
+Spare cells
+-----------
+
+Spare cells let a late logic fix change the metal layers only. They stand
+in groups on a 16 um grid over the standard-cell area, clear of the macros
+and their channels. In each group a ``TIELOx1`` cell ties every spare input
+low, and every spare output is open. The gates and ties are dont_touch. The
+flops are left free, since a dont_touch flop stops the clock tree builder.
+Their clocks are on the ``clk`` tree like any register, and they are on no scan
+chain. The specification, Floorplan section, Spare cells, gives the reasons
+for the mix and the pitch.
+
+.. include:: generated/spares.rst
+
+To use a spare, reconnect its inputs from the group's tie cell to the fix's
+nets and its output to the loads. Then route the changed nets again,
+leaving the other wires as they are.
+
 Power
 -----
 

@@ -1,7 +1,7 @@
 # Hand-off views for chip integration
 
-# Source database: the flow's final routed block, or another stage or variant
-HANDOFF_RESULTS ?= $(RESULTS)
+# Source database: the repaired block that sign-off judges, or another stage or variant
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_STAGE ?= 6_final
 HANDOFF_ODB = $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_GDS ?= $(HANDOFF_RESULTS)/6_final.gds

@@ -16,6 +16,7 @@ parser.add_argument("--handoff", required=True)
 parser.add_argument("--chains", required=True)
 parser.add_argument("--clock-logs", required=True)
 parser.add_argument("--drop-log", required=True)
+parser.add_argument("--spares", required=True)
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -255,6 +256,47 @@ def scan_chains():
     return text
 
 
+# Spare cells from the list of the signed-off database
+def spares():
+    kinds = {}
+    groups = set()
+    total = None
+    touch = {"gates": [0, 0], "flops": [0, 0]}
+    pattern = re.compile(r"^spare_c(\d+)r(\d+)_([a-z0-9]+)(?:_\d+)?$")
+    for number_of_line, line in enumerate(read_text(arguments.spares).splitlines(), 1):
+        words = line.split("\t")
+        if words[0] == "instances" and len(words) == 2 and words[1].isdigit():
+            total = int(words[1])
+            continue
+        match = pattern.match(words[0])
+        if len(words) != 5 or not match or words[4] not in ("0", "1"):
+            raise Missing(f"{arguments.spares} line {number_of_line} not understood: {line[:80]!r}")
+        groups.add(match.group(1, 2))
+        kind = match.group(3)
+        master, count = kinds.setdefault(kind, [words[1], 0])
+        if master != words[1]:
+            raise Missing(f"spare kind {kind} has two masters, {master} and {words[1]}")
+        kinds[kind][1] += 1
+        touch["flops" if master.startswith("SDF") else "gates"][int(words[4])] += 1
+    if total is None or not kinds:
+        raise Missing(f"{arguments.spares} has no spare cells or no instance count")
+    rows = []
+    for kind, (master, count) in kinds.items():
+        if count % len(groups):
+            raise Missing(f"{count} spare {kind} cells do not divide among {len(groups)} groups")
+        rows.append([f"``{kind}``", f"``{master}``", number(count // len(groups), 0), number(count, 0)])
+    spare = sum(count for kind, (master, count) in kinds.items() if kind != "tielo")
+    ties = sum(count for kind, (master, count) in kinds.items() if kind == "tielo")
+    text = paragraph(f"The signed-off database of run ``{arguments.run}`` holds {number(spare, 0)} spare cells "
+                     f"and {number(ties, 0)} tie cells in {len(groups)} groups, {100 * spare / total:.2f}% of its "
+                     f"{number(total, 0)} instances. {touch['gates'][1]} gates and ties are dont_touch, "
+                     f"{touch['flops'][0]} flops are free and {touch['gates'][0] + touch['flops'][1]} cells "
+                     f"are neither.") + "\n"
+    text += list_table(f"Spare cells, run ``{arguments.run}``", ["Kind", "Cell", "Per group", "Total"], rows)
+    log(f"spares: {spare} cells and {ties} ties in {len(groups)} groups of {total} instances")
+    return text
+
+
 # Port paths, flat block against the models
 def read_path_figures(path, expected_first):
     figures = {}
@@ -452,6 +494,7 @@ except Missing as error:
     problems.append(("report" if report is None else "database", str(error)))
 
 steps = [("handoff", handoff_matches, True), ("run", run_names, True), ("power", power, True), ("ir_drop", drop, True), ("scan_chains", scan_chains, False),
+         ("spares", spares, False),
          ("port_paths", port_paths, False), ("signal_pins", signal_pins, True), ("clock_pins", clock_pins, False),
          ("insertion_delay", insertion_delay, True)]
 for name, step, needs_report in steps:

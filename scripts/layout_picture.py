@@ -1,6 +1,9 @@
 # Layout picture of a database
-# Run: openroad -python -exit scripts/layout_picture.py DATABASE OUT.png [WIDTH] [--clocks]
+# Run: openroad -python -exit scripts/layout_picture.py DATABASE OUT.png [WIDTH] [--clocks] [--nets=A,B,...]
 # With --clocks, a second panel shows the routed wires of the clk and reg_clk trees by layer.
+# With --nets, the picture is instead one zoomed panel for each named net, left to right: its routed wires
+# by layer, lower layers drawn last so that a wire below M6 stays in view, its vias in black and the cells
+# on it in grey. WIDTH is then each panel's size in pixels.
 import struct
 import sys
 import zlib
@@ -13,6 +16,7 @@ database_path = arguments[0]
 out_path = arguments[1]
 width = int(arguments[2]) if len(arguments) > 2 else 640
 draw_clocks = "--clocks" in sys.argv[1:]
+net_names = [name for word in sys.argv[1:] if word.startswith("--nets=") for name in word[7:].split(",") if name]
 
 
 def write_png(path, image):
@@ -67,6 +71,120 @@ for inst in block.getInsts():
     placed += 1
     rows, columns = pixels(box)
     density[rows, columns] += 1.0
+
+# Routed wire shapes by layer, and the vias, of a list of nets
+layer_colours = {"M2": (150, 150, 150), "M3": (60, 160, 60), "M4": (40, 170, 200), "M5": (230, 150, 30),
+                 "M6": (40, 70, 220), "M7": (210, 30, 40)}
+
+
+def wire_shapes(nets):
+    shapes = {layer: [] for layer in layer_colours}
+    vias = []
+    other_layers = {}
+    unrouted = 0
+    for net in nets:
+        wire = net.getWire()
+        if wire is None:
+            unrouted += 1
+            continue
+        iterator = odb.dbWirePathItr()
+        iterator.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while iterator.getNextPath(path):
+            while iterator.getNextShape(shape):
+                box = shape.shape
+
+                # The iterator reuses its shape, so keep the corners and not the object
+                corners = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                if box.isVia():
+                    vias.append(corners)
+                    continue
+                name = shape.layer.getName()
+                if name in shapes:
+                    shapes[name].append(corners)
+                else:
+                    other_layers[name] = other_layers.get(name, 0) + 1
+    return shapes, vias, other_layers, unrouted
+
+
+# Legend glyphs, 5 by 7 pixels
+glyphs = {
+    "M": ["10001", "11011", "10101", "10101", "10001", "10001", "10001"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
+    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
+    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
+    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
+    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
+}
+
+
+def layer_legend(total_width, left):
+    legend = numpy.full((24, total_width, 3), 255, dtype=numpy.uint8)
+    for layer, colour in layer_colours.items():
+        legend[8:16, left:left + 16] = colour
+        left += 20
+        for glyph_index, character in enumerate(layer):
+            for row, bits in enumerate(glyphs[character]):
+                for column, bit in enumerate(bits):
+                    if bit == "1":
+                        legend[6 + row * 2:8 + row * 2, left + glyph_index * 12 + column * 2:left + glyph_index * 12 + column * 2 + 2] = (0, 0, 0)
+        left += 36
+    return legend
+
+
+# One zoomed panel for each named net
+if net_names:
+    panels = []
+    for name in net_names:
+        net = block.findNet(name)
+        if net is None:
+            print(f"layout_picture: FAIL no net {name}")
+            sys.exit(1)
+        net_shapes, net_vias, net_other, net_unrouted = wire_shapes([net])
+        if net_unrouted:
+            print(f"layout_picture: FAIL net {name} has no routed wire")
+            sys.exit(1)
+        cells = [iterm.getInst().getBBox() for iterm in net.getITerms()]
+        boxes = [box for layer in layer_colours for box in net_shapes[layer]] + net_vias + cells
+        margin = 1000
+        x_min = min(box.xMin() for box in boxes) - margin
+        y_min = min(box.yMin() for box in boxes) - margin
+        x_max = max(box.xMax() for box in boxes) + margin
+        y_max = max(box.yMax() for box in boxes) + margin
+        zoom = width / max(x_max - x_min, y_max - y_min)
+
+        def window(box):
+            x0 = int((box.xMin() - x_min) * zoom)
+            x1 = max(x0 + 1, int((box.xMax() - x_min) * zoom))
+            y0 = int((y_max - box.yMax()) * zoom)
+            y1 = max(y0 + 1, int((y_max - box.yMin()) * zoom))
+            return slice(max(y0, 0), min(y1, width)), slice(max(x0, 0), min(x1, width))
+
+        panel = numpy.full((width, width, 3), 255, dtype=numpy.uint8)
+        for box in cells:
+            panel[window(box)] = (215, 215, 215)
+        for layer in reversed(list(layer_colours)):
+            for box in net_shapes[layer]:
+                panel[window(box)] = layer_colours[layer]
+        for box in net_vias:
+            panel[window(box)] = (0, 0, 0)
+        panel[0, :] = panel[-1, :] = panel[:, 0] = panel[:, -1] = (0, 0, 0)
+        panels.append(panel)
+        lengths = ", ".join(f"{layer} {sum(max(box.dx(), box.dy()) for box in net_shapes[layer]) / 1000:.1f} um"
+                            for layer in layer_colours)
+        print(f"layout_picture: net {name}, window ({x_min / 1000:.1f}, {y_min / 1000:.1f}) to "
+              f"({x_max / 1000:.1f}, {y_max / 1000:.1f}) um, {len(cells)} pins, wire {lengths}, "
+              f"{len(net_vias)} vias")
+        if net_other:
+            print(f"layout_picture: net {name} has wires on layers outside M2 to M7, not drawn: {net_other}")
+    gap = numpy.full((width, 8, 3), 255, dtype=numpy.uint8)
+    row = numpy.concatenate([part for panel in panels for part in (panel, gap)][:-1], axis=1)
+    picture = numpy.concatenate([row, layer_legend(row.shape[1], 8)], axis=0)
+    write_png(out_path, picture)
+    print(f"layout_picture: {len(panels)} net panels, {picture.shape[1]} x {picture.shape[0]} pixels to {out_path}")
+    sys.exit(0)
 
 # Draw the core, the cells by density, the macros and the pins
 image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
@@ -125,32 +243,7 @@ for port in ("clk", "reg_clk"):
                 if output.isOutputSignal() and output.getNet() is not None:
                     pending.append(output.getNet())
 
-# Gather the routed wire shapes by layer, without vias
-layer_colours = {"M2": (150, 150, 150), "M3": (60, 160, 60), "M4": (40, 170, 200), "M5": (230, 150, 30),
-                 "M6": (40, 70, 220), "M7": (210, 30, 40)}
-shapes = {layer: [] for layer in layer_colours}
-other_layers = {}
-unrouted = 0
-for net in clock_nets:
-    wire = net.getWire()
-    if wire is None:
-        unrouted += 1
-        continue
-    iterator = odb.dbWirePathItr()
-    iterator.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while iterator.getNextPath(path):
-        while iterator.getNextShape(shape):
-            box = shape.shape
-            if box.isVia():
-                continue
-            # The iterator reuses its shape, so keep the corners and not the object
-            name = shape.layer.getName()
-            if name in shapes:
-                shapes[name].append(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-            else:
-                other_layers[name] = other_layers.get(name, 0) + 1
+shapes, vias, other_layers, unrouted = wire_shapes(clock_nets)
 
 # Draw the clock panel over a pale core and macro outlines, upper layers last so the trunks stay on top
 panel = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
@@ -169,31 +262,10 @@ for layer in layer_colours:
             columns = slice(max(columns.start - 1, 0), min(columns.stop + 1, width))
         panel[rows, columns] = layer_colours[layer]
 
-# Legend glyphs, 5 by 7 pixels
-glyphs = {
-    "M": ["10001", "11011", "10101", "10101", "10001", "10001", "10001"],
-    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
-    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
-    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
-    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
-    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
-    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
-}
-legend = numpy.full((24, 2 * width + 8, 3), 255, dtype=numpy.uint8)
-left = width + 8
-for layer, colour in layer_colours.items():
-    legend[8:16, left:left + 16] = colour
-    left += 20
-    for glyph_index, character in enumerate(layer):
-        for row, bits in enumerate(glyphs[character]):
-            for column, bit in enumerate(bits):
-                if bit == "1":
-                    legend[6 + row * 2:8 + row * 2, left + glyph_index * 12 + column * 2:left + glyph_index * 12 + column * 2 + 2] = (0, 0, 0)
-    left += 36
-
 # Place the panels side by side with the legend beneath
 gap = numpy.full((height, 8, 3), 255, dtype=numpy.uint8)
-picture = numpy.concatenate([numpy.concatenate([image, gap, panel], axis=1), legend], axis=0)
+picture = numpy.concatenate([numpy.concatenate([image, gap, panel], axis=1), layer_legend(2 * width + 8, width + 8)],
+                            axis=0)
 write_png(out_path, picture)
 lengths = ", ".join(f"{layer} {len(shapes[layer])}" for layer in layer_colours)
 print(f"layout_picture: {placed} placed cells, {len(macros)} macros, {pins} pins; {len(clock_nets)} clock nets, "
