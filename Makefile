@@ -139,6 +139,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/siov_engine_scan_chains.tsv $(RESULTS)/siov_engine_scan_chains_cts.tsv $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# The final report writes each database beside its GDS, so that a target can start from either
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.gds ;
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds ;
+
 # Layout picture of the latest stage, for runs/ and the README
 PICTURE_STAGE ?= 3_place
 
