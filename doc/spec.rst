@@ -377,14 +377,17 @@ the global router overflowed on M6 and M7.
 The detailed router leaves a guide where a low wire is cheaper than a via
 stack, and routed with the other nets it joined nearby leaf drivers of one
 mid buffer on M3 and M4 and ran along M5 in place of M7. The trunk nets are
-therefore routed first and alone (``flow/trunk_route.tcl``). Every other
-signal net is held as a special net without guides, and M2 to M5 are
-blocked except in a window of 0.6 um either side of each trunk pin and
-0.8 um above and below it, which leaves room for the via stack to step
-around a power strap. The trunks are then held as special wires, shape for
-shape, while the other nets are routed, and given back as routing
-afterwards (``flow/trunk_release.tcl``). If a trunk is left open or with a
-violation after twelve repair iterations, the flow says so and routes the
+therefore routed first and alone, as the last step of global routing
+(``flow/trunk_route.tcl``). Every other signal net is held as a special net
+without guides, and M2 to M5 are blocked except in a window of 0.6 um
+either side of each trunk pin and 0.8 um above and below it, which leaves
+room for the via stack to step around a power strap. The detailed routing
+stage then holds the trunks as special wires, shape for shape, while it
+routes the other nets (``flow/trunk_hold.tcl``), and gives them back as
+routing afterwards (``flow/trunk_release.tcl``). The two routes run in
+separate sessions, since a second detailed route in one session keeps the
+first one's view of which nets are special. If a trunk is left open or with
+a violation after twelve repair iterations, the flow says so and routes the
 trunks with the other nets instead, and the clock-wire check then reports
 them.
 
