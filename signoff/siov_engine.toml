@@ -148,3 +148,16 @@ macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x32 = 1.5
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeregfile_128x64 = 1.5
+
+# Hand-off views committed under handoff/, equal to the ones that make handoff builds from the signed-off block
+[[rebuilt]]
+committed = "handoff/siov_engine.lef"
+built = "$handoff/siov_engine.lef"
+
+[[rebuilt]]
+committed = "handoff/siov_engine_*.lib"
+built = "$handoff/siov_engine_*.lib"
+
+[[rebuilt]]
+committed = "handoff/siov_engine_*.sdc"
+built = "$handoff/siov_engine_*.sdc"

@@ -3,7 +3,8 @@
 set stream [open $lib]
 set text [read $stream]
 close $stream
-if {![regsub {^library \(siov_engine_\w+\)} $text "library (siov_engine_$corner)" text]} {
+# The library line follows the generator's comment, so the pattern is anchored at a line start
+if {![regsub -line {^library \(siov_engine_\w+\)} $text "library (siov_engine_$corner)" text]} {
   error "slow_as_fast: no library name in $lib"
 }
 set lib [file join $::env(HANDOFF_TEST) slow_as_fast.lib]
