@@ -53,7 +53,7 @@ picture-nets:
 		$(DOC_WORK)/nets_$(DOC_RUN).png 320 --nets=$(DOC_NETS)
 
 # Generators on bad inputs: a report without its power check, timing reports without their paths and a
-# spare list without its instance count
+# spare list without its cell count
 test-integration-doc: $(DOC_SPARES)
 	$(doc_run_named)
 	rm -rf $(DOC_TEST)
@@ -68,9 +68,9 @@ test-integration-doc: $(DOC_SPARES)
 	cp $(DOC_SIGNOFF)/timing/func/FF/hold.rpt $(DOC_TEST)/signoff/timing/func/FF/
 	! $(PYTHON) scripts/worst_paths.py $(DOC_TEST)/signoff $(DOC_RUN) $(DOC_TEST)/worst_paths.rst | tee $(DOC_TEST)/no_paths.log
 	grep -q "^WORSTPATHS FAIL .*setup.rpt at SS has no path" $(DOC_TEST)/no_paths.log
-	grep -v "^instances" $(DOC_SPARES) > $(DOC_TEST)/spares.tsv
+	grep -v "^cells" $(DOC_SPARES) > $(DOC_TEST)/spares.tsv
 	! $(integration_tables) --report $(DOC_REPORT) --spares $(DOC_TEST)/spares.tsv --out $(DOC_TEST)/generated \
 		| tee $(DOC_TEST)/no_count.log
-	grep -q "^integration_tables: spares: .* has no spare cells or no instance count" $(DOC_TEST)/no_count.log
+	grep -q "^integration_tables: spares: .* has no spare cells or no cell count" $(DOC_TEST)/no_count.log
 	[ ! -e $(DOC_TEST)/generated ]
 	@echo "test-integration-doc: all three bad inputs were refused"

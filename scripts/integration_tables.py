@@ -265,7 +265,7 @@ def spares():
     pattern = re.compile(r"^spare_c(\d+)r(\d+)_([a-z0-9]+)(?:_\d+)?$")
     for number_of_line, line in enumerate(read_text(arguments.spares).splitlines(), 1):
         words = line.split("\t")
-        if words[0] == "instances" and len(words) == 2 and words[1].isdigit():
+        if words[0] == "cells" and len(words) == 2 and words[1].isdigit():
             total = int(words[1])
             continue
         match = pattern.match(words[0])
@@ -279,7 +279,7 @@ def spares():
         kinds[kind][1] += 1
         touch["flops" if master.startswith("SDF") else "gates"][int(words[4])] += 1
     if total is None or not kinds:
-        raise Missing(f"{arguments.spares} has no spare cells or no instance count")
+        raise Missing(f"{arguments.spares} has no spare cells or no cell count")
     rows = []
     for kind, (master, count) in kinds.items():
         if count % len(groups):
@@ -289,11 +289,11 @@ def spares():
     ties = sum(count for kind, (master, count) in kinds.items() if kind == "tielo")
     text = paragraph(f"The signed-off database of run ``{arguments.run}`` holds {number(spare, 0)} spare cells "
                      f"and {number(ties, 0)} tie cells in {len(groups)} groups, {100 * spare / total:.2f}% of its "
-                     f"{number(total, 0)} instances. {touch['gates'][1]} gates and ties are dont_touch, "
+                     f"{number(total, 0)} cells without taps and fill. {touch['gates'][1]} gates and ties are dont_touch, "
                      f"{touch['flops'][0]} flops are free and {touch['gates'][0] + touch['flops'][1]} cells "
                      f"are neither.") + "\n"
     text += list_table(f"Spare cells, run ``{arguments.run}``", ["Kind", "Cell", "Per group", "Total"], rows)
-    log(f"spares: {spare} cells and {ties} ties in {len(groups)} groups of {total} instances")
+    log(f"spares: {spare} cells and {ties} ties in {len(groups)} groups of {total} cells")
     return text
 
 
