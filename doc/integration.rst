@@ -10,9 +10,10 @@ specification.
 
 .. include:: generated/run.rst
 
-The tables of these notes hold the figures of run |figures_run|, whose
-release sign-off ended in |figures_verdict|, and of the hand-off views and
-clock report built from the same database. Each table names its run. The
+These notes go with release 1.2 of the block (the release note in ``doc``).
+The tables hold the figures of run |figures_run|, whose release sign-off
+ended in |figures_verdict|, and of the hand-off views and clock report built
+from the same database. Each table names its run. The
 few figures of earlier runs in the text name theirs.
 
 Hand-off views
@@ -77,7 +78,7 @@ stage itself. ``HANDOFF_RESULTS`` selects another results folder and
 ``6_final.gds`` of the same folder unless you set ``HANDOFF_GDS``, and it
 must be newer than the database. For the repaired block, run::
 
-    make handoff HANDOFF_RESULTS=build/flow/results/asap7/siov_engine/eco
+    make handoff
 
 ``make test-handoff`` runs the read-backs on planted defects (a missing pin,
 a missing net's parasitics, a constraint left to the sign-off helper, the
@@ -85,8 +86,18 @@ slow model passed off as the fast one, a foreign layout and a netlist
 without supplies), each of which must fail for its own reason.
 ``make pin-order`` rewrites the Pin order document. The layout read-back
 needs KLayout's Python module, which it takes from ``PYTHON_EXE``. On
-``route32l``, ``make handoff test-handoff`` took 11 minutes with two jobs of
-two threads each. Each job's log is in ``handoff/logs``.
+``rel12b``, inside ``make signoff``, the views and their read-backs took
+6.4 minutes in one job of 10 threads, and ``make test-handoff`` 33 seconds.
+Each job's log is in ``handoff/logs``.
+
+The views that the top reads for its floorplan and timing are committed in
+the repository's ``handoff`` folder: ``siov_engine.lef``, the Liberty
+models ``siov_engine_SS.lib``, ``siov_engine_TT.lib`` and
+``siov_engine_FF.lib``, and the constraints ``siov_engine_func.sdc`` and
+``siov_engine_shift.sdc``. Each begins with a comment that names its
+generator. They were built in ``rel12b``, and the sign-off command compares
+them with the views of each new build. The GDS, the netlists and the SPEF
+are not committed; ``make handoff`` builds them.
 
 The tables of these notes are written into ``doc/generated`` by ``make
 integration-doc DOC_RUN=name``. It reads the release sign-off report
@@ -118,7 +129,7 @@ and SLVT) and the platform's four SRAM views from
 ``$FLOW_HOME/platforms/asap7/lib/NLDM``, and writes graded copies into the
 ``grade`` folder of the build. Synthesis, every later stage, the sign-off SS
 corner and the SS timing model use the graded copies. The TT and FF views
-are the kit's, unchanged. In the build of ``eco36e`` the grade scaled
+are the kit's, unchanged. In the build of ``rel12b`` the grade scaled
 3,076,448 values in 19 files.
 
 The grade can only tighten. After writing each copy, the script compares it
@@ -483,11 +494,10 @@ constraints. There is no model of the ``shift`` mode.
 Open items
 ----------
 
-- Two figures in the text are still those of ``route32l``, the time of
-  ``make handoff test-handoff`` and the shift of the port paths under ideal
-  clocks. Take them again with the next hand-off build.
-- ``signoff`` passes on ``eco36e``. 13 trunk nets of ``clk`` leave M6 and
-  M7 beyond pin access, 18.2 um in all, which the project's own clock-wire
+- One figure in the text is still that of ``route32l``: the shift of the
+  port paths under ideal clocks. Take it again with the next hand-off build.
+- ``signoff`` passes on ``rel12b``. 19 trunk nets of ``clk`` leave M6 and
+  M7 beyond pin access, 44.6 um in all, which the project's own clock-wire
   check does not accept.
 - The SRAMs are placeholders, without layout and with power from their
   Liberty views.
