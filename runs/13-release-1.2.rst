@@ -210,11 +210,24 @@ Next at the cause: place the leaf drivers of one mid buffer at least a
 window apart (a spacing rule among them when the tree is legalised), or
 give each pin a window of its own that no other pin of the net shares.
 
-The control for this figure, ``rel12b``'s global route with the trunk
-wires taken off and every net routed together (6 threads, started after
-the sign-off run), had not ended when this record was written, so this
-record does not say whether the trunk step made the figure better or worse
-than routing the trunks with the rest on the same placement.
+Control ``ctl12``: ``rel12b``'s ``5_1_grt.odb`` with the 178 trunk wires
+destroyed, and every net routed together by one ``detailed_route`` with the
+flow's iteration limit (6 threads, 70 minutes, 0 violations), measured by
+the same script on the routed database without fill or repair:
+
+========  ==========================  ==========  ==================
+Run       Trunks                      Nets over   Beyond allowance
+========  ==========================  ==========  ==================
+ctl12     routed with the other nets  19          52.3 um
+rel12b    routed alone, then held     19          44.6 um
+========  ==========================  ==========  ==================
+
+Trunk wire on M2 to M5 was 1,291 um in ``ctl12`` and 1,241 um in
+``rel12b``. On the same placement the trunk step took 15% off the excess
+and left the count of nets as it was; 10 of the 19 nets are over in both.
+``route36``'s 13 nets and 18.2 um came from another placement, before the
+spare cells. The placement of the leaf drivers, not the order of routing,
+sets this figure.
 
 Spare cells
 -----------

@@ -139,8 +139,8 @@ Closed:
   and `make picture-nets` write a run record's worst endpoints, its clock
   wires by layer and chosen trunk nets zoomed (`runs/13-release-1.2.rst`).
 - CI (`.ci/run`), green on a clean checkout with an empty HOME: 8 passed
-  and 0 failed in 21 minutes at commit 15f7727 (4 threads), after the
-  trunk step moved to global routing.
+  and 0 failed in 19 minutes at commit dd89407, the release commit's
+  flow and configuration.
 
 Open:
 - 19 trunk nets of `clk` still leave M6 and M7 beyond pin access, 44.6 um
@@ -155,11 +155,12 @@ Open:
   in `rel12b` and did not close the item. The zoomed nets of
   `runs/13-trunk-nets.png` show the cause that is left: the leaf drivers of
   one mid buffer stand a row or two apart, their windows join, and inside
-  the joined windows the router runs M3 and M4 from pin to pin. A route of
-  the same global route with the trunks among the other nets is the control
-  for this figure; it had not ended when this was written
-  (`runs/13-release-1.2.rst`). The item stays in `signoff/pending`, and
-  `make clock-report` fails on it.
+  the joined windows the router runs M3 and M4 from pin to pin. The
+  control, the same global route with the trunks routed among the other
+  nets (`ctl12`), read 19 nets and 52.3 um, so the trunk step took 15% off
+  the excess on this placement and the placement of the leaf drivers sets
+  the rest (`runs/13-release-1.2.rst`). The item stays in
+  `signoff/pending`, and `make clock-report` fails on it.
 - Two mutants survive (`siov_reg_front.sv` line 72 and `siov_irq.sv` line
   195), and both are equivalent at the specified clocks: the first only lets
   the front end start the next access up to two `reg_clk` cycles sooner, and
@@ -171,7 +172,9 @@ Open:
   `scripts/check_floorplan.tcl`. They are kept apart on purpose, so that the
   check does not reuse the code that it checks. The chain tracing of the
   two scan scripts is now one file, `flow/scan_trace.tcl`, used by the
-  placement and the chain reorder of `rel12b`.
+  placement and the chain reorder of `rel12b`. It also lists the wire-path loop that
+  `scripts/layout_picture.py` shares with `scripts/clock_wires.py`; the
+  picture is kept apart from the check in the same way.
 - Found with the slot guard: started from a random state, the RTL's own
   `count_within_size` assertion (`siov_combiner.sv` line 265) fires before
   the first reset, since its `disable iff` covers only the reset. The

@@ -53,3 +53,4 @@ Each run has a short record beside this table.
 | trunk5 | as trunk4 with windows 0.3 by 0.5 um | trunk nets alone, 12 iterations, fell back | - | - | - | - | - | 10 (router, trunks only) | - | [12](12-trunk-routing.rst) |
 | rel12a | ec63abc, fresh clone, make signoff | detailed route, stopped at once (DRT-0218) after the trunk step | - | 0 (+9.6, global route) | 0 | - | 0 | 0 (router, trunks only) | - | [13](13-release-1.2.rst) |
 | rel12b | 3039092, fresh clone, make signoff | GDS, repair, hand-off views, whole sign-off run (SIGNOFF PASS), own checks, then --release (SIGNOFF PASS) | 60,417 | 0 (+17.1, extracted, sign-off) | 0 | +3.7 (extracted, sign-off) | 0 | 0 (router), deck pass | 10,267 | [13](13-release-1.2.rst) |
+| ctl12 | rel12b's global route, trunk wires removed, all nets routed together (6 threads) | detailed route only, clock-wire measure | - | - | - | - | - | 0 (router) | - | [13](13-release-1.2.rst) |
