@@ -161,6 +161,10 @@ Clocks
      - 5,000 ps (200 MHz), asynchronous to ``clk``
      - 10,000 ps
 
+These are the periods of sign-off. The interface specification, section
+Clocks and resets, gives the frequencies that the block supports and the
+ratio between the two clocks that the register port needs.
+
 .. include:: generated/clock_pins.rst
 
 The block was signed off with every input, the clock pins included, driven
@@ -203,9 +207,12 @@ domain's clock must run while its reset is asserted.
      - Every ready and valid output is low after the second ``clk`` edge
        and the core is in reset after the third. After the pin rises, the
        core leaves reset on the third or fourth edge and initializes every
-       table in 260 cycles or fewer, with every ready output low. The
-       register port keeps ``reg_ack`` low, and an access that waits or
-       starts during the reset is carried out on the cleared tables and
+       table in 260 cycles or fewer, with every ready output low. An access
+       that the core performed before the reset acted can still be
+       acknowledged up to three ``reg_clk`` edges after ``rst_n`` falls, and
+       initialization then clears what it wrote. From the fourth edge
+       ``reg_ack`` is low, and every other access that waits or starts
+       during the reset is carried out on the cleared tables and
        acknowledged after initialization.
    * - ``reg_rst_n``
      - The core keeps running. ``reg_ack`` is low from the second

@@ -15,10 +15,11 @@ Clocks and resets
    * - Port
      - Description
    * - ``clk``
-     - Core clock, 900 MHz (1.111 ns). Every port except the register port is
-       sampled and driven on its rising edge.
+     - Core clock, at most 900 MHz (1.111 ns). Every port except the register
+       port is sampled and driven on its rising edge.
    * - ``reg_clk``
-     - Register-port clock, 200 MHz (5.0 ns), asynchronous to ``clk``.
+     - Register-port clock, at most 200 MHz (5.0 ns), asynchronous to
+       ``clk``. ``clk`` must run at least four times as fast as ``reg_clk``.
    * - ``rst_n``
      - Core reset, active low, asynchronous at the pin.
    * - ``reg_rst_n``
@@ -101,8 +102,20 @@ stays high with the same data until the transfer.
 With every sink ready, the engine accepts one posted write and one request
 on each DMA port in every cycle, indefinitely, for any mix of doorbells,
 enqueues, DMA requests and completions. It also accepts one completion in
-every cycle while lane 2 drains. Register accesses to a table take slots from that
-table's traffic, as described under Register accesses.
+every cycle while lane 2 drains. Register accesses to a table take slots from
+that table's traffic, and a read of ``PENDING`` takes one slot from the
+completions (see Register accesses).
+
+``pcie_wr_ready`` is registered, so the engine keeps room for every posted
+write that may still arrive. The east FIFO holds six enqueues, the one that
+drives the enqueue port included, and the combiner holds ``COMBINER_ENTRIES``
+entries, of which ``COMBINER`` gives the number in use. An entry is free when
+it is not in use and is not reserved for a doorbell or enqueue that has been
+classified but not yet placed or dropped. An enqueue beat never waits for a
+doorbell or the reverse while the east FIFO and the combiner each have three
+or more free entries. With two free entries in either, the port accepts at
+most two beats in three cycles, and with one free entry at most one. With
+none, ``pcie_wr_ready`` stays low.
 
 PCIe posted writes
 ------------------
@@ -210,10 +223,10 @@ An enqueue that hits leaves on the enqueue port:
    * - ``enq_iface[8:0]``
      - Interface of the hit
 
-Enqueues leave in the order in which they were accepted. When the enqueue
-port is empty and ``enq_ready`` is high, an enqueue accepted on edge k is
-offered by edge k+6 at the latest, that is, ``enq_valid`` is high with its
-payload when sampled on edge k+6.
+Enqueues leave in the order in which they were accepted. If ``enq_ready`` has
+been high on every edge since the oldest enqueue still in the engine was
+accepted, an enqueue accepted on edge k is offered by edge k+6 at the latest,
+that is, ``enq_valid`` is high with its payload when sampled on edge k+6.
 
 Doorbell combining
 ------------------
@@ -245,14 +258,15 @@ The rules, taking a doorbell that reaches the combiner on edge k:
   doorbell that reaches the combiner on the next edge always merges.
 - Entries are issued oldest first. An entry is issued on the edge at which it
   enters the output register that drives ``db_valid`` and ``db_data``.
-- When every entry is in use, doorbells wait and ``pcie_wr_ready`` falls.
+- When no entry is free, ``pcie_wr_ready`` stays low and every posted write
+  waits (see Handshake ports).
 
 A steady stream of doorbells to one queue with ``db_ready`` high therefore
 leaves as doorbells with a count of two. For each queue, the counts of its
 issued doorbells add up to the number of doorbells that passed their checks,
 in order, and each issued tail is the tail of the last doorbell merged into
-it. Doorbells of different queues can leave in any order that keeps this
-rule for each queue.
+it. Doorbells of different queues leave in the order in which their entries
+were allocated.
 
 DMA tagging
 -----------
@@ -304,9 +318,9 @@ Completions and MSI writes
 
 ``cpl_event[8:0]`` is the queue and ``cpl_event[15:9]`` the number of
 descriptors completed (0 to 127). Each completion advances the queue's head
-by that number, modulo the queue size (2 to the power ``log2size``, at most
-65,536). If the queue's interrupt is enabled, the engine then reads message
-entry ``vector`` of the queue:
+by that number, modulo the queue size (2 to the power ``log2size`` of the
+completion half, at most 65,536). If the queue's interrupt is enabled, the
+engine then reads message entry ``vector`` of the queue:
 
 - if the entry is unmasked, it sends one MSI write;
 - if the entry is masked, it sets the vector's pending bit.
@@ -336,19 +350,24 @@ MSI write, and its pending bit is cleared when that write is queued for lane
 2. This happens when a register write clears the mask of an entry whose
 pending bit is set. If lane 2 has no room at that moment, the register write
 still completes, the pending bit stays set and the MSI write is sent as soon
-as there is room. Pending bits never set themselves and no MSI write is sent
-twice for one pending bit. A completion for an unmasked vector whose
-pending bit is still set sends one MSI write for both and clears the bit.
+as there is room. If a vector is masked again before the MSI write of its
+mask clear has left, that write is either sent or held, with the pending bit
+set, until the mask is cleared again. If the message address or data of the
+vector is rewritten after the mask clear and before that write has left, the
+write carries the old or the new value of each word. Pending bits never set
+themselves and no MSI write is sent twice for one pending bit. A completion
+for an unmasked vector whose pending bit is still set sends one MSI write for
+both and clears the bit.
 
 Ordering. An MSI write leaves lane 2 only after every DMA request that was
 accepted on either DMA port at an earlier edge than its cause has left lane 0
 or lane 1. The cause is the completion for a direct MSI write, and the
 register write that cleared the mask for one sent from a pending bit. A DMA
 request accepted on the same edge as the cause may leave before or after the
-MSI write. MSI writes leave in the order of their causes, except that
-vectors waiting for room after a mask clear leave in any order among
-themselves. No completion is accepted while such a vector waits, so none of
-them is passed by a later cause.
+MSI write. MSI writes of completions leave in the order of their causes. MSI
+writes sent from pending bits after mask clears can leave in any order among
+themselves. Against the MSI writes of completions they keep the order of
+their causes.
 
 Register port
 -------------
@@ -383,14 +402,20 @@ access is a four-phase handshake:
 
 1. With ``reg_ack`` low, the requester drives ``reg_write``, ``reg_addr`` and
    ``reg_wdata`` and raises ``reg_req``. It holds them stable until
-   ``reg_ack`` rises.
+   ``reg_ack`` rises, or until it withdraws the access.
 2. The engine performs the access and raises ``reg_ack``.
 3. The requester lowers ``reg_req``.
 4. The engine lowers ``reg_ack``. The next access can start once it is low.
 
-The engine raises no acknowledge for an access whose request level has
-fallen before the access was performed. Every access to an
-unmapped address is acknowledged, a write is ignored and a read returns zero.
+The requester can withdraw an access by lowering ``reg_req`` before
+``reg_ack`` rises. A withdrawn access is performed completely or not at all,
+and never after a later access. ``reg_ack`` can still rise for it on the
+first ``reg_clk`` edge that samples ``reg_req`` low, and on no later edge. If
+it rises, the access was performed, a read returns its data, and the
+handshake ends with phase 4. Otherwise the next access can start at once.
+
+Every access to an unmapped address is acknowledged, a write is ignored and a
+read returns zero.
 
 A table access waits at most 16 ``clk`` cycles for its slot, counted from the
 end of initialization, except the disabling write of a queue, which also
@@ -407,8 +432,11 @@ register port takes no request until the core has finished that access. An
 access that starts in the first cycle after the reset ends is then carried
 out normally.
 
-A core reset alone leaves the register port waiting with ``reg_ack`` low. An
-access that is waiting or starts during the core reset is carried out after
+A core reset alone does not reset the register port. An access that the core
+performed before the reset acted can still be acknowledged up to three
+``reg_clk`` edges after ``rst_n`` falls. Initialization then clears what it
+wrote. From the fourth edge ``reg_ack`` is low, and every other access that
+is waiting or starts during the core reset is carried out after
 initialization, on the cleared tables, and acknowledged then.
 
 Registers
@@ -430,7 +458,12 @@ Addresses are word addresses on ``reg_addr``.
    * - ``0x0001``
      - ``COMBINER``
      - read
-     - Bits 7:0 ``COMBINER_ENTRIES``, bits 23:16 entries in use
+     - Bits 7:0 ``COMBINER_ENTRIES``. Bits 23:16 count the entries that hold
+       doorbells not yet issued. A deleted entry counts until it reaches the
+       head of the order. The doorbell in the output register is not
+       counted. For one cycle after a doorbell enters the output register,
+       or merges into the entry at the head of the order, the count can be
+       one higher.
    * - ``0x0010``
      - ``ERR_PASID_MISS``
      - read, write clears
@@ -482,9 +515,10 @@ Addresses are word addresses on ``reg_addr``.
 
 Error counters are 16 bits wide in bits 15:0 and stop at ``0xFFFF``. Bits
 31:16 read as zero. A write clears the counter, whatever its data. An error
-that is counted in the cycle of the clearing write may be counted before or
-after the clear. Writes to ``IDENT``, ``COMBINER`` and ``PENDING`` are
-ignored.
+whose transfer is accepted between the rise of ``reg_req`` and the
+acknowledge of the clearing write may be counted before or after the clear.
+An error accepted before that window is cleared, and one accepted after it
+is counted. Writes to ``IDENT``, ``COMBINER`` and ``PENDING`` are ignored.
 
 Tables
 ~~~~~~
@@ -612,7 +646,8 @@ Where requests meet
      - Exactly one MSI write is sent, whichever is handled first.
    * - Mask clear with lane 2 full
      - The write completes, the pending bit stays set and the MSI write
-       follows when there is room.
+       follows when there is room, unless the vector is masked again first
+       (see Completions and MSI writes).
    * - MSI write against DMA requests
      - As described under Ordering.
    * - Register write to a DMA context entry against requests of the same

@@ -150,9 +150,16 @@ was accepted. The limit is six.
 
 ``pcie_wr_ready`` is registered, so the engine lowers it early enough for
 every beat already in flight to find room. The east FIFO and the combiner
-each count the entries that they have promised, and ready falls when a
-further beat could not be placed. An enqueue beat never waits for a doorbell
-or the reverse while both have room.
+each count the entries that they have promised: one for every beat of their
+own kind in the stages registered on edges 1 and 2, and one each, whatever
+its kind, for the beat in the port register and for the beat that the
+present ready may accept. Ready stays high only if one more beat would still
+fit. An entry is free when it is neither in use nor promised to a classified
+beat. The two beats counted in both take two free entries, so an enqueue beat
+never waits for a doorbell or the reverse while the east FIFO and the
+combiner each have three or more free entries. With two free entries in
+either, the port accepts at most two beats in three cycles, and with one at
+most one.
 
 Queue state
 ~~~~~~~~~~~
@@ -226,8 +233,9 @@ held fields into its own registers when it first sees the level, and starts
 the access only if the level is still high three cycles later, so a
 register-port reset that clears the hold registers in between cannot write a
 wrong entry. The acknowledge level crosses back the same way, with the read
-data held stable behind it. After a reset of its own, the front end takes no
-request until the synchronized acknowledge reads low.
+data held stable behind it. After a reset of its own or a withdrawn request,
+the front end takes no request until the synchronized acknowledge has read
+low for three cycles.
 
 ``siov_reg_engine`` decodes the address and sends table accesses to the unit
 that owns the table. Only one access is outstanding at a time. Each unit
