@@ -43,8 +43,8 @@ OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 ci:
 	scripts/ci.sh
 
-function: grade
-	signoff run signoff/siov_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+function: grade eco1-source
+	signoff run signoff/siov_engine_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 grade: $(GRADE_DIR)/grade.log
 synth: $(RESULTS)/1_synth.odb
@@ -209,24 +209,26 @@ test-trunk-guides: $(RESULTS)/5_route.odb
 	! TRUNK_ODB=$(RESULTS)/5_1_grt.odb $(OPENROAD) tests/cases/clock/low_trunk_guide.tcl 2>&1 | tee $(WORK_HOME)/clock/test-trunk-guides.log
 	grep -q "^Error: .*trunk_guides: trunk guides below M6: " $(WORK_HOME)/clock/test-trunk-guides.log
 
-# Everything from a clean checkout to GDS and the routed-block repair, the hand-off views, the sign-off
-# command and the own checks, all on the repaired block
+# Everything from a clean checkout to GDS, the routed-block repair and ECO 1, the hand-off views, the
+# sign-off command on ECO 1 and the own checks
 ECO_BUILD_RESULTS = $(BUILD)/results/asap7/siov_engine/eco
+ECO1_BUILD_RESULTS = $(BUILD)/results/asap7/siov_engine/eco1
 SIGNOFF_CORES ?= 12
 OWN_CHECKS = check-floorplan test-check-floorplan check-slvt fourstate clock-report test-clock-report \
 	test-trunk-types test-trunk-guides test-eco-unrouted scan-shift test-scan-shift test-handoff \
-	bench test-irq-slot-guard test-signoff-summary
-OWN_CHECK_SETTINGS = CHECK_SLVT_DESIGN=$(ECO_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO_RESULTS)/6_final.odb \
-	SCAN_CHAIN_FILE=$(RESULTS)/siov_engine_scan_chains_cts.tsv CLOCK_ODB=$(ECO_RESULTS)/6_final.odb \
-	CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_RESULTS=$(ECO_RESULTS)
+	bench test-irq-slot-guard powerup test-powerup test-signoff-summary
+OWN_CHECK_SETTINGS = CHECK_SLVT_DESIGN=$(ECO1_RESULTS)/6_final.odb SCAN_NETLIST=$(ECO1_RESULTS)/6_final.odb \
+	SCAN_CHAIN_FILE=$(RESULTS)/siov_engine_scan_chains_cts.tsv CLOCK_ODB=$(ECO1_RESULTS)/6_final.odb \
+	CLOCK_SPEF=$(ECO1_RESULTS)/6_final.spef HANDOFF_RESULTS=$(ECO_RESULTS)
 OWN_CHECK_DIR = $(WORK_HOME)/own-checks
 
 .PHONY: own-checks test-signoff-summary
 
-signoff: eco
+signoff: eco eco1
 	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS)
-	-signoff run signoff/siov_engine.toml -j $(SIGNOFF_CORES) -D results=$(ECO_BUILD_RESULTS) -D grade=$(BUILD)/grade \
-		-D handoff=$(BUILD)/handoff --record --out build/signoff-full | tee $(WORK_HOME)/signoff.log
+	-signoff run signoff/siov_engine_eco1.toml -j $(SIGNOFF_CORES) -D results=$(ECO1_BUILD_RESULTS) \
+		-D start=$(ECO_BUILD_RESULTS) -D grade=$(BUILD)/grade -D handoff=$(BUILD)/handoff --record --out build/signoff-full \
+		| tee $(WORK_HOME)/signoff.log
 	-$(MAKE) --no-print-directory own-checks
 	$(PYTHON) scripts/signoff_summary.py $(WORK_HOME)/signoff.log $(OWN_CHECK_DIR)/status signoff/pending
 
@@ -266,12 +268,16 @@ CHECK_SLVT_DESIGN ?= $(RESULTS)/3_place.odb
 check-slvt: $(CHECK_SLVT_DESIGN) test-check-slvt
 	CHECK_DESIGN=$(CHECK_SLVT_DESIGN) $(OPENROAD) scripts/check_slvt.tcl
 
-# No control output unknown after reset
-fourstate:
+# No control output unknown after reset, and no assertion enabled before it, on the sources of ECO 1
+FOURSTATE = FOURSTATE_RTL=$(ECO1_SOURCE)/rtl FOURSTATE_PROBES=tests/fourstate/siov_check_enable_probe.sv scripts/fourstate.sh
+
+fourstate: eco1-source
 	mkdir -p $(WORK_HOME)
-	scripts/fourstate.sh
-	! scripts/fourstate.sh tests/cases/fourstate/unreset_ack > $(WORK_HOME)/test-fourstate.log 2>&1
-	grep -q "FOURSTATE FAIL" $(WORK_HOME)/test-fourstate.log
+	$(FOURSTATE)
+	! $(FOURSTATE) tests/cases/fourstate/unreset_ack > $(WORK_HOME)/test-fourstate.log 2>&1
+	grep -q "^FOURSTATE FAIL .* cycles had an unknown control output" $(WORK_HOME)/test-fourstate.log
+	! $(FOURSTATE) tests/cases/fourstate/enable_unset > $(WORK_HOME)/test-fourstate-enable.log 2>&1
+	grep -q "^FOURSTATE FAIL .* checker edges with an assertion enable in the wrong state" $(WORK_HOME)/test-fourstate-enable.log
 
 # Checks on bad inputs, which must fail for the planted reason
 test-grade:
@@ -299,6 +305,9 @@ test-check-slvt:
 
 # Hand-off views
 include flow/handoff.mk
+
+# ECOs of the frozen design
+include eco/eco1.mk
 
 # Testbench checks
 include tests/bench.mk

@@ -31,6 +31,7 @@ step place make place
 step early make early
 step floorplan make check-floorplan test-check-floorplan
 step slvt make check-slvt
+step powerup make powerup test-powerup
 step summary make test-signoff-summary
 
 echo "$passed passed, $failed failed"

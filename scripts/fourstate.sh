@@ -1,7 +1,8 @@
 #!/bin/sh
 # Four-state reset check of siov_engine under Icarus
 # Usage: scripts/fourstate.sh [CASE_DIR]
-# Files in CASE_DIR replace the RTL files of the same name.
+# Files in CASE_DIR replace the RTL files of the same name. FOURSTATE_RTL names another RTL
+# folder, and FOURSTATE_PROBES adds top-level probe modules.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -18,7 +19,9 @@ fi
 
 # Collect the sources
 : > "$out/files.f"
-for file in rtl/*.sv; do
+rtl=${FOURSTATE_RTL:-rtl}
+[ -d "$rtl" ] || { echo "FOURSTATE FAIL no RTL folder $rtl"; exit 1; }
+for file in "$rtl"/*.sv; do
     name=$(basename "$file")
     if [ -n "$case_dir" ] && [ -f "$case_dir/$name" ]; then
         echo "fourstate: using $case_dir/$name"
@@ -30,10 +33,16 @@ done
 ls sim/macros/*.v >> "$out/files.f"
 echo build/sim/kit_cells.v >> "$out/files.f"
 echo tests/fourstate/siov_engine_fourstate_tb.sv >> "$out/files.f"
+tops="-s siov_engine_fourstate_tb"
+for probe in ${FOURSTATE_PROBES:-}; do
+    [ -f "$probe" ] || { echo "FOURSTATE FAIL missing probe $probe"; exit 1; }
+    echo "$probe" >> "$out/files.f"
+    tops="$tops -s $(basename "$probe" .sv)"
+done
 
 # Compile without the concurrent assertions, which Icarus does not run
 echo "fourstate: compiling $(wc -l < "$out/files.f") files"
-if ! iverilog -g2012 -gno-assertions -o "$out/fourstate.vvp" -s siov_engine_fourstate_tb \
+if ! iverilog -g2012 -gno-assertions -o "$out/fourstate.vvp" $tops \
         -f "$out/files.f" > "$out/compile.log" 2>&1; then
     grep -v "sorry: constant selects" "$out/compile.log" | head -20
     echo "FOURSTATE FAIL compile"
@@ -48,6 +57,6 @@ if [ $status -ne 0 ]; then
     echo "FOURSTATE FAIL simulator exit $status"
     exit 1
 fi
-if ! tail -n 5 "$out/sim.log" | grep -q '^FOURSTATE PASS'; then
+if grep -q '^FOURSTATE FAIL' "$out/sim.log" || ! grep -q '^FOURSTATE PASS' "$out/sim.log"; then
     exit 1
 fi

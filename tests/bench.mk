@@ -2,9 +2,9 @@
 
 .PHONY: bench test-irq-slot-guard
 
-# Every run of the testbench, with the slot guard's counts
+# Every run of the testbench on the sources of ECO 1, with the slot guard's counts
 bench:
-	scripts/bench.sh
+	scripts/bench.sh $(addprefix --patch ,$(ECO1_PATCHES))
 
 # Slot guard of the interrupt generator, on the interrupts test without and with a planted defect
 test-irq-slot-guard:
