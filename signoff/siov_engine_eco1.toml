@@ -15,9 +15,10 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
 
-# Nothing of the signed-off block may change
+# Nothing of the signed-off block may change. The start is the repaired block as its final report wrote
+# it in DEF: the ECO's database is byte for byte the repaired block's, which the command refuses as a start.
 [frozen]
-start = "$start/6_final.odb"
+start = "$start/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 
