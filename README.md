@@ -13,53 +13,54 @@ register port on its own clock. The block is implemented flat on ASAP7 at
 ![Routed siov_engine](runs/13-release-1.2.png)
 
 Release 1.2, run `rel12b`: macros in brown, standard-cell density in blue.
-The clock enters at the southwest corner. `make signoff` ran it in a fresh
-clone of commit 3039092 from an empty build folder, with no settings on the
-command line, in 2 h 16 min (peak 27.6 GB, in detailed routing).
-`signoff` passes on it (SIGNOFF PASS, 28 checks passed), and
-`signoff run --release` on it with the committed hand-off views ended in
-SIGNOFF PASS (see Release). One of the project's own checks is still open:
-19 trunk nets of `clk` leave M6 and M7 beyond pin access (listed below and
-in `signoff/pending`).
+The clock enters at the southwest corner. The signed-off design is ECO 1
+on this block: the RTL's assertions wait for the first reset, and the
+routed block is unchanged (see ECO 1). Its sign-off configuration,
+`signoff/siov_engine_eco1.toml`, passes on run `eco1b` (SIGNOFF PASS, 30
+checks passed). One of the project's own checks is still open: 19 trunk
+nets of `clk` leave M6 and M7 beyond pin access (listed below and in
+`signoff/pending`), so the block is not fully signed off.
 
 ## Targets and results
 
-Figures at the graded slow corner unless stated. `rel12b` is the whole flow
-from grading to GDS, the routed-block repair (`make eco`), the hand-off
-views, the `signoff run --record` (`runs/signoff.csv`) and the own checks,
-all from `make signoff` at commit 3039092 (`runs/13-release-1.2.rst`).
-Its summary first failed on `test-handoff`, whose planted input had not
-followed the views' generator comment; with that test input mended
-(aaa32a2) the own checks were run again on the same build and the summary
-read OPEN, on `clock-report` alone.
+Figures at the graded slow corner unless stated. `rel13` is `make eco` in a
+fresh clone of 3713837 from an empty build folder (grading, the flow to GDS
+and the routed-block repair, the flow of release 1.2). `eco1b` is
+`make signoff` at 762e8bb on that build: ECO 1, the hand-off views, the
+`signoff run --record` on ECO 1's configuration (`runs/signoff.csv`) and
+the own checks, whose summary read OPEN on `clock-report` alone
+(`runs/14-eco1-reset-checks.rst`). Every figure that `rel12b` also measured
+came out the same.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +17.1 ps in `func`, extracted, sign-off | rel12b | 3039092 |
-| Setup in `shift`, 100 MHz | setup slack >= 0 | +4,540.8 ps, extracted, sign-off | rel12b | 3039092 |
-| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +22.7 ps at SS, +10.9 at TT, +3.7 at FF in both modes, sign-off | rel12b | 3039092 |
-| Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | no pin over at any corner in either mode, worst 99.7 ps at SS (a macro's data pin), clock pins 29.3 ps at most at TT, sign-off | rel12b | 3039092 |
-| Port budgets, skew at port registers | within 5% of the period of the mean arrival | 23.4 ps of 55.6 on `clk` at SS, 0 of 2,176 port registers over, both modes, every corner, sign-off | rel12b | 3039092 |
-| Clock tree skew | 80 ps | 53.3 ps on `clk` at SS, 44.8 at TT, 41.6 at FF; 18.4, 13.2 and 11.2 ps on `reg_clk` (extracted, `make clock-report`) | rel12b | 3039092 |
-| Clock insertion delay | 350 ps | 313.4 ps on `clk` at SS, 246.2 at TT, 217.9 at FF; 107.9 ps on `reg_clk` at SS | rel12b | 3039092 |
-| Clock trunks on M6 and M7 | none below M6 beyond pin access | **open**: 19 trunk nets, 44.6 um beyond the pin allowance, 1,241 of 6,800 um of trunk wire on M2 to M5 with pin access, trunks routed alone (`scripts/clock_wires.py`, `doc/clock_wires.rst`); route36, trunks routed with the rest on another placement: 13 nets, 18.2 um | rel12b | 3039092 |
-| Spare cells | about 1% to 2% of the cells | 900 spares and 60 tie cells in 60 groups on a 16 um grid, 1.49% of the 60,417 cells, counted by kind and place (`make check-floorplan`) | rel12b | 3039092 |
-| Throughput | 100% | 100% (`bench_throughput_pct`), sign-off | rel12b | 3039092 |
-| Enqueue latency | 6 cycles at most | 4 cycles (`bench_enqueue_latency_cycles`), sign-off | rel12b | 3039092 |
-| Placed cells | about 50,000 | 60,417 without taps after the repair, 960 spare and tie cells among them (59,567 in eco36e), at the smallest accepted `COMBINER_ENTRIES` (32) | rel12b | 3039092 |
+| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +17.1 ps in `func`, extracted, sign-off | eco1b | 762e8bb |
+| Setup in `shift`, 100 MHz | setup slack >= 0 | +4,540.8 ps, extracted, sign-off | eco1b | 762e8bb |
+| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +22.7 ps at SS, +10.9 at TT, +3.7 at FF in both modes, sign-off | eco1b | 762e8bb |
+| Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | no pin over at any corner in either mode, worst 99.7 ps at SS (a macro's data pin), clock pins 29.3 ps at most at TT, sign-off | eco1b | 762e8bb |
+| Port budgets, skew at port registers | within 5% of the period of the mean arrival | 23.4 ps of 55.6 on `clk` at SS, 0 of 2,176 port registers over, both modes, every corner, sign-off | eco1b | 762e8bb |
+| Clock tree skew | 80 ps | 53.3 ps on `clk` at SS, 44.8 at TT, 41.6 at FF; 18.4, 13.2 and 11.2 ps on `reg_clk` (extracted, `make clock-report`) | eco1b | 762e8bb |
+| Clock insertion delay | 350 ps | 313.4 ps on `clk` at SS, 246.2 at TT, 217.9 at FF; 107.9 ps on `reg_clk` at SS | eco1b | 762e8bb |
+| Clock trunks on M6 and M7 | none below M6 beyond pin access | **open**: 19 trunk nets, 44.6 um beyond the pin allowance, 1,241 of 6,800 um of trunk wire on M2 to M5 with pin access, trunks routed alone (`scripts/clock_wires.py`, `doc/clock_wires.rst`); route36, trunks routed with the rest on another placement: 13 nets, 18.2 um | eco1b | 762e8bb |
+| Spare cells | about 1% to 2% of the cells | 900 spares and 60 tie cells in 60 groups on a 16 um grid, 1.49% of the 60,417 cells, counted by kind and place (`make check-floorplan`) | eco1b | 762e8bb |
+| Throughput | 100% | 100% (`bench_throughput_pct`), sign-off | eco1b | 762e8bb |
+| Enqueue latency | 6 cycles at most | 4 cycles (`bench_enqueue_latency_cycles`), sign-off | eco1b | 762e8bb |
+| Placed cells | about 50,000 | 60,417 without taps after the repair, 960 spare and tie cells among them (59,567 in eco36e), at the smallest accepted `COMBINER_ENTRIES` (32) | eco1b | 762e8bb |
 | Hold cells | no limit set | 1,751 cells named `hold*` by the flow's repairs, counted by name on the final database (eco36e: 2,141 by tracing, a different count) | rel12b | 3039092 |
-| SLVT share of cells | 25% at most | 6.20% of the routed cells (3,743 of 60,417), the clock tree's cells among them | rel12b | 3039092 |
-| Outline | rectangle, 1.25:1 | core 165.294 x 206.550 um (1.2496:1), die 167.454 x 208.710 um (34,949 um2, frozen), sign-off | rel12b | 3039092 |
+| SLVT share of cells | 25% at most | 6.20% of the routed cells (3,743 of 60,417), the clock tree's cells among them | eco1b | 762e8bb |
+| Outline | rectangle, 1.25:1 | core 165.294 x 206.550 um (1.2496:1), die 167.454 x 208.710 um (34,949 um2, frozen), sign-off | eco1b | 762e8bb |
 | Starting utilization | 52% | 52.14% | place32 | 75223a2 |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (sign-off routing check) | rel12b | 3039092 |
-| Static IR drop | 2.5% per rail | 1.80% on VDD (12.6 mV) and 1.74% on VSS, sign-off, with 90.2 mW in all at TT, the SRAMs' share from their Liberty views (an estimate) | rel12b | 3039092 |
-| Line and branch coverage | 90% | 99.5% lines, 99.4% branches | rel12b sign-off | 3039092 |
-| Mutants caught | signoff's bars | 96.7% of all, 95% of control (2 survivors, listed below) | rel12b sign-off | 3039092 |
-| Gate-level simulation | every bench run on both netlists | 20 of 20 | rel12b sign-off | 3039092 |
-| Equivalence, RTL match, crossings, structure | pass | pass | rel12b sign-off | 3039092 |
-| DRC, LVS, antennas | clean | router 0 violations; the kit's DRC deck passes sign-off's bar (258 rules run, 51,138 markers, all in 17 rules that stock blocks of the kit break too); LVS traced pass (no deck in the kit); the kit has no antenna rules | rel12b sign-off | 3039092 |
-| Scan shift, every chain | pass | 16 of 16 chains on the repaired netlist, chains in leaf order | rel12b | 3039092 |
-| Hand-off views | committed views equal the built ones | LEF, Liberty at SS, TT and FF and the SDC of each mode in `handoff/`, 6 of 6 equal (`[[rebuilt]]`, `signoff run --release`) | rel12b | aaa32a2 |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (sign-off routing check) | eco1b | 762e8bb |
+| Static IR drop | 2.5% per rail | 1.80% on VDD (12.6 mV) and 1.74% on VSS, sign-off, with 90.2 mW in all at TT, the SRAMs' share from their Liberty views (an estimate) | eco1b | 762e8bb |
+| Line and branch coverage | 90% | 99.5% lines, 99.4% branches | eco1b sign-off | 762e8bb |
+| Mutants caught | signoff's bars | 96.7% of all, 95% of control (2 survivors, listed below) | eco1b sign-off | 762e8bb |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 | eco1b sign-off | 762e8bb |
+| Equivalence, RTL match, crossings, structure | pass | pass | eco1b sign-off | 762e8bb |
+| DRC, LVS, antennas | clean | router 0 violations; the kit's DRC deck passes sign-off's bar (258 rules run, 51,138 markers, all in 17 rules that stock blocks of the kit break too); LVS traced pass (no deck in the kit); the kit has no antenna rules | eco1b sign-off | 762e8bb |
+| Scan shift, every chain | pass | 16 of 16 chains on the repaired netlist, chains in leaf order | eco1b | 762e8bb |
+| Hand-off views | committed views equal the built ones | LEF, Liberty at SS, TT and FF and the SDC of each mode in `handoff/`, 6 of 6 equal (`[[rebuilt]]` in the sign-off run) | eco1b sign-off | 762e8bb |
+| ECO 1: layout unchanged | no cell or wire changed | 0 cells added, removed, resized or moved and 0 nets rerouted; `[frozen]` 26 of 26 against the repaired block (ports, netlist, clock tree, logic, placement, base layers, pins, pin order, outline and 17 routing layers) | eco1b sign-off | 762e8bb |
+| ECO 1: power-up in reset | no assertion fires before the reset has acted | 20 of 20 random starts of `powerup` pass with every assertion on (`make powerup`; the frozen RTL fails 6 of 20); in the four-state run every assertion is held off before the first reset and on after it (`make fourstate`) | eco1b | 762e8bb |
 
 ## Status
 
@@ -67,7 +68,8 @@ Closed:
 - The specification, the interface specification and the design review
   table (`doc/`), which names a bench run or check for every finding.
 - The reference model, the RTL at full size and the self-checking testbench:
-  14 of 14 bench items pass in `signoff`, with coverage and mutants. The
+  15 of 15 bench items pass in `signoff` on the sources of ECO 1, with
+  coverage and mutants. The
   `reg_withdraw` test withdraws register accesses while their acknowledge
   is in flight and catches one of the three mutants that survived.
 - The grade script and its check, which refuses a loosened value
@@ -78,6 +80,10 @@ Closed:
   floorplan and scan targets by `make check-floorplan`.
 - RTL freeze at commit fb0aa2f, its last change, and the frozen outline in
   the locked limits (`die_area_um2` at most 34,950 um2).
+- ECO 1 (see below): every assertion of the RTL waits for its domain's
+  first reset, shown failing on the frozen RTL and passing after the patch
+  from random and from unknown power-up states, with the routed block
+  unchanged and signed off again (`eco1b`).
 - The clock distribution (`flow/clock_tree.tcl`, `runs/09-designed-tree.rst`):
   a trunk and an H-tree of fixed buffers down to taps, mid buffers and one
   leaf level of clock gate clones and leaf buffers. Extracted skew and
@@ -88,13 +94,16 @@ Closed:
   stops if one is left below M6 away from a pin.
 - The scan chains are reordered by clock leaf after the tree
   (`flow/scan_restitch.tcl`), which nearly halved the hold cells (`cts34`).
-- Sign-off: `make signoff` in a fresh clone of 3039092 with an empty build
-  folder (`rel12b`) ran through as one command in 2 h 16 min and its
-  `signoff run --record` ended in SIGNOFF PASS, 28 checks passed and the rest
-  not applicable (`runs/13-release-1.2.rst`, `runs/signoff.csv`).
-  `signoff run --release` on the same build, with the committed hand-off
-  views, ended in SIGNOFF PASS as well. Release 1.1 came from `eco36e`
-  (`runs/11-pending-clusters.rst`), whose repair stage had been restarted.
+- Sign-off of ECO 1 (`eco1b`): `make eco` in a fresh clone of 3713837 with
+  an empty build folder (`rel13`) took 1 h 41 min, and `make signoff` at
+  762e8bb on that build took 23 min more, with no stage of the flow rebuilt. Its
+  `signoff run --record` on `signoff/siov_engine_eco1.toml` ended in
+  SIGNOFF PASS, 30 checks passed and antenna, levels, faults and record not
+  applicable (`runs/14-eco1-reset-checks.rst`, `runs/signoff.csv`). The
+  frozen design's own sign-off is `rel12b`: `make signoff` in a fresh clone
+  of 3039092 ran through as one command in 2 h 16 min, with SIGNOFF PASS
+  and 28 checks passed, and `signoff run --release` on the same build ended
+  in SIGNOFF PASS as well (`runs/13-release-1.2.rst`).
 - The pending words of the interrupt generator are placed as clusters
   (`flow/pending_clusters.tcl`), so each word's clock gate sits among its
   registers and no pending enable needs a buffer.
@@ -127,8 +136,8 @@ Closed:
   on a planted failure. `NUM_CORES` defaults to 10, the recorded run's count.
 - The slot guard of the interrupt generator
   (`tests/bench/siov_irq_slot_guard.sv`): the condition that makes the
-  surviving mutant at `siov_irq.sv` line 195 harmless holds in all ten
-  bench runs (`make bench`), and a planted defect fails it
+  surviving mutant at `siov_irq.sv` line 195 harmless holds in all eleven
+  bench runs of ECO 1's sources (`make bench`), and a planted defect fails it
   (`make test-irq-slot-guard`). The mutant alone cannot make it fire, since
   the guard watches the condition and not the mutant's effect. The sign-off
   bench refuses a bench that reaches inside the design, so the guard runs in
@@ -144,7 +153,7 @@ Closed:
 
 Open:
 - 19 trunk nets of `clk` still leave M6 and M7 beyond pin access, 44.6 um
-  in all beyond the allowance of 1 um a pin (`rel12b`, `doc/clock_wires.rst`).
+  in all beyond the allowance of 1 um a pin (`rel12b` and `eco1b`, `doc/clock_wires.rst`).
   `route36`, whose trunks were routed with the other nets on another
   placement, read 13 nets and 18.2 um; route35 15 nets and 84.4 um, route33
   37 nets and 767.2 um. Three attempts acted on the global route (typing,
@@ -175,11 +184,45 @@ Open:
   placement and the chain reorder of `rel12b`. It also lists the wire-path loop that
   `scripts/layout_picture.py` shares with `scripts/clock_wires.py`; the
   picture is kept apart from the check in the same way.
-- Found with the slot guard: started from a random state, the RTL's own
-  `count_within_size` assertion (`siov_combiner.sv` line 265) fires before
-  the first reset, since its `disable iff` covers only the reset. The
-  sign-off bench starts from zeros and does not see it. The RTL is frozen
-  and is not changed.
+- The specification (Register port and crossing) says that a register-port
+  reset clears the hold registers of `siov_reg_front`. Those registers have
+  no reset: the reset drops the request level, and the next request loads
+  them again. The sentence is not yet corrected.
+- The bench runs `clk` and `reg_clk` only at their rated frequencies. The
+  interface specification's clock ratio (`clk` at least four times
+  `reg_clk`) and the acknowledge up to three `reg_clk` edges after `rst_n`
+  falls were derived from the RTL, and no bench run checks either.
+
+## ECO 1
+
+The RTL stays frozen at fb0aa2f, so that `make` rebuilds the signed-off
+block. A change to it is an ECO: patches in `eco/` that make applies to a
+copy of the RTL, the testbench and `design.json`, a script on the signed-off
+database, and a sign-off configuration of its own with the same locked
+limits, a `[frozen]` table and its own goals. The routed-block repair
+(`make eco`) is a stage of the frozen flow, not an ECO of this kind. ECO 1
+is the first ECO, so no earlier ECO's scripts are kept.
+
+ECO 1 holds every assertion of the RTL off until its domain's reset has
+acted once (`eco/eco1/reset_checks.patch`). Each module with assertions
+opens them through `siov_check_enable`, a flop that `logic_rst` sets and
+whose initial value is 0, so an unknown reset keeps them off in a
+four-state simulator too. The assertions, the enable and the logic that
+serves only them are under `ifndef SYNTHESIS`. A second patch
+(`eco/eco1/powerup_test.patch`) adds the `powerup` bench run, which powers
+the block up with both resets asserted before the first clock edge.
+
+The patched RTL synthesizes to 45,148 mapped cells where the frozen RTL gave
+45,264, because the frozen synthesis carried the assertions through coarse
+optimization. `signoff` proves the routed netlist equal to the new
+synthesis (`equiv`) and to the patched RTL (`rtl`), so the routed block
+stays as it is. `make eco1` writes it as the ECO's database, and the
+`[frozen]` table compares that with the DEF that the repaired block's final
+report wrote, since the command refuses a start that is byte for byte the
+final layout. `make signoff` builds ECO 1 and runs the sign-off command on
+`signoff/siov_engine_eco1.toml`, and `make function`, `make bench`,
+`make fourstate` and CI run on ECO 1's sources. The hand-off views are
+unchanged.
 
 ## Release
 
@@ -191,6 +234,8 @@ in `handoff/` (aaa32a2), and `signoff run signoff/siov_engine.toml --release`
 on that build, with those views, ended in SIGNOFF PASS with nothing open
 (`runs/13-release-1.2.rst`). The project's own clock-wire check is still
 open on 19 trunk nets, listed above. Release 1.1 came from `eco36e`.
+ECO 1 changes no view of the hand-off, and its sign-off run found the
+committed views equal to the ones built from `rel13` (`eco1b`).
 
 ## Using the repository
 
@@ -201,17 +246,19 @@ Yosys with read_slang, Icarus Verilog, Verilator, Python 3 and GNU make.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (the test command that `.ci/run` calls) |
-| `make function` | `signoff` on the lock, design, bench, coverage and mutants |
+| `make function` | `signoff` on the lock, design, bench, coverage and mutants of ECO 1's sources |
 | `make place` | grade, synthesis, floorplan and placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design and the flow's settings against the floorplan and scan targets |
 | `make check-slvt`, `make check-grade`, `make fourstate` | the project's own checks, each with its bad input |
-| `make bench`, `make test-irq-slot-guard` | every bench run with the slot guard of the interrupt generator bound in, and the guard on a planted defect |
+| `make bench`, `make test-irq-slot-guard` | every bench run of ECO 1's sources with the slot guard of the interrupt generator bound in, and the guard on a planted defect |
 | `make cts`, `make route`, `make final` | clock tree, routing, final report and GDS |
 | `make scan-shift`, `make clock-report` | scan shift through every chain, and clock latency, skew and wire layers, each with a bad-input test target |
 | `make signoff` | everything to GDS, the hand-off views, the whole `signoff` run, the own checks and their summary |
 | `make integration-doc`, `make worst-paths`, `make picture-clocks`, `make picture-nets` | the integration notes' tables, a run's worst endpoints, its clock wires by layer and chosen trunk nets zoomed, from a release run (`DOC_RUN`) |
 | `make eco` | slew, capacitance and hold repair of the routed block, with only the changed nets rerouted |
+| `make eco1`, `make eco1-source` | ECO 1 on the repaired block, and the patched copy of the RTL and bench that it signs off |
+| `make powerup`, `make test-powerup` | the `powerup` bench run from 20 random power-up states with every assertion on, on ECO 1's sources, and on the frozen RTL, where it must fail |
 | `make handoff`, `make test-handoff` | the hand-off views of the repaired block, each read back (GDS, netlists and SPEF are built only here), and the read-backs on planted defects |
 | `make clock-wires-doc` | the routed clock-wire report, `doc/clock_wires.rst`, from a final database (`CLOCK_ODB`, `CLOCK_WIRES_RUN`) |
 
@@ -232,7 +279,8 @@ count.
 | `constraints/` | the SDC, by mode |
 | `flow/` | flow settings by stage, the grade script and the hook scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of the frozen design and of ECO 1, their shared settings, locked limits and the list of open items |
+| `eco/` | ECOs of the frozen design: RTL and bench patches, the script that applies them to a copy, and each ECO's make rules and database script |
 | `handoff/` | the committed hand-off views: LEF, Liberty at SS, TT and FF, SDC of each mode, each generated by `make handoff` |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | inputs of the project's own checks, bad inputs among them |

@@ -54,3 +54,7 @@ Each run has a short record beside this table.
 | rel12a | ec63abc, fresh clone, make signoff | detailed route, stopped at once (DRT-0218) after the trunk step | - | 0 (+9.6, global route) | 0 | - | 0 | 0 (router, trunks only) | - | [13](13-release-1.2.rst) |
 | rel12b | 3039092, fresh clone, make signoff | GDS, repair, hand-off views, whole sign-off run (SIGNOFF PASS), own checks, then --release (SIGNOFF PASS) | 60,417 | 0 (+17.1, extracted, sign-off) | 0 | +3.7 (extracted, sign-off) | 0 | 0 (router), deck pass | 10,267 | [13](13-release-1.2.rst) |
 | ctl12 | rel12b's global route, trunk wires removed, all nets routed together (6 threads) | detailed route only, clock-wire measure | - | - | - | - | - | 0 (router) | - | [13](13-release-1.2.rst) |
+| eco1t | f8c2a17's ECO 1 synthesis against the frozen 1_synth.odb, trial configuration | equiv and rtl only (both pass) | - | - | - | - | - | - | - | [14](14-eco1-reset-checks.rst) |
+| rel13 | 3713837, fresh clone, make eco | GDS and the routed-block repair | 60,417 | 0 (+17.1, flow's extraction after the repair) | 0 | +4.1 (flow's extraction) | 0 | 0 (router) | 10,267 | [14](14-eco1-reset-checks.rst) |
+| eco1a | make signoff at f8c2a17 on rel13's build | ECO 1, hand-off views, sign-off run with the frozen check in error, stopped | - | - | - | - | - | - | - | [14](14-eco1-reset-checks.rst) |
+| eco1b | make signoff at 762e8bb on rel13's build | ECO 1, hand-off views, whole sign-off run (SIGNOFF PASS), own checks (OPEN on clock-report) | 60,417 | 0 (+17.1, extracted, sign-off) | 0 | +3.7 (extracted, sign-off) | 0 | 0 (router), deck pass | 10,267 | [14](14-eco1-reset-checks.rst) |
