@@ -147,9 +147,9 @@ Closed:
   the spare cells among them), and `make worst-paths`, `make picture-clocks`
   and `make picture-nets` write a run record's worst endpoints, its clock
   wires by layer and chosen trunk nets zoomed (`runs/13-release-1.2.rst`).
-- CI (`.ci/run`), green on a clean checkout with an empty HOME: 8 passed
-  and 0 failed in 19 minutes at commit dd89407, the release commit's
-  flow and configuration.
+- CI (`.ci/run`), green on a clean checkout with an empty HOME: 9 passed
+  and 0 failed in 18 minutes at commit 310f23d, with the function checks,
+  the four-state run and the `powerup` run on ECO 1's sources.
 
 Open:
 - 19 trunk nets of `clk` still leave M6 and M7 beyond pin access, 44.6 um
