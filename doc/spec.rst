@@ -230,10 +230,10 @@ Register port and crossing
 and data of a new request in hold registers and raises a request level. The
 level crosses to ``clk`` through a two-flop synchronizer. The core copies the
 held fields into its own registers when it first sees the level, and starts
-the access only if the level is still high three cycles later, so a
-register-port reset that clears the hold registers in between cannot write a
-wrong entry. The acknowledge level crosses back the same way, with the read
-data held stable behind it. After a reset of its own or a withdrawn request,
+the access only if the level is still high three cycles later, so fields
+caught while a register-port reset drops the level are never used. The
+acknowledge level crosses back the same way, with the read data held stable
+behind it. After a reset of its own or a withdrawn request,
 the front end takes no request until the synchronized acknowledge has read
 low for three cycles.
 

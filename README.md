@@ -184,10 +184,6 @@ Open:
   placement and the chain reorder of `rel12b`. It also lists the wire-path loop that
   `scripts/layout_picture.py` shares with `scripts/clock_wires.py`; the
   picture is kept apart from the check in the same way.
-- The specification (Register port and crossing) says that a register-port
-  reset clears the hold registers of `siov_reg_front`. Those registers have
-  no reset: the reset drops the request level, and the next request loads
-  them again. The sentence is not yet corrected.
 - The bench runs `clk` and `reg_clk` only at their rated frequencies. The
   interface specification's clock ratio (`clk` at least four times
   `reg_clk`) and the acknowledge up to three `reg_clk` edges after `rst_n`
