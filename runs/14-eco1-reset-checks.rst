@@ -110,7 +110,7 @@ peak of 9.9 GB::
       faults, record, 1 of 17 own checks open: clock-report
 
 =================================  ==================  ==================
-Figure                             ``rel12b``          ``rel13``, ECO 1
+Figure                             ``rel12b``          ``eco1b``, ECO 1
 =================================  ==================  ==================
 Setup, ``func``, SS                +17.1 ps            +17.1 ps
 Hold at SS, TT and FF              +22.7, +10.9, +3.7  +22.7, +10.9, +3.7
@@ -125,7 +125,16 @@ Synthesized cells (``size``)       45,264              45,148
 Trunk wire beyond pin access       19 nets, 44.6 um    19 nets, 44.6 um
 =================================  ==================  ==================
 
-The own checks: 16 of 17 pass, among them ``powerup`` (20 of 20 random
+``rel14`` is the same as one command: ``make signoff`` in a fresh clone of
+d4b5b31 with an empty build folder and no settings on the command line. It
+took 2 h 10 min with a peak of 27.6 GB, ended in the same verdict and the
+same 16 figures in ``runs/signoff.csv``, and its own checks read as
+``eco1b``'s::
+
+    SUMMARY OPEN SIGNOFF PASS siov_engine_eco1: 30 passed; not applicable: antenna, levels,
+      faults, record, 1 of 17 own checks open: clock-report
+
+The own checks of both runs: 16 of 17 pass, among them ``powerup`` (20 of 20 random
 starts), ``test-powerup`` (the frozen RTL fails 6 of 20 on
 ``count_within_size``), ``fourstate`` with the assertion-enable probe and
 its bad input, and ``bench`` (11 of 11 runs with the slot guard).
@@ -135,9 +144,6 @@ report written from ``rel13``'s database equals ``doc/clock_wires.rst``.
 Not run
 -------
 
-The flow and ECO 1 did not run as one ``make signoff`` from an empty
-folder: ``make eco`` at 3713837 and ``make signoff`` at 762e8bb shared one
-build, whose stamps showed that no flow input had changed. ``signoff run
---release`` was not run on ECO 1. No four-state simulator here runs
+``signoff run --release`` was not run on ECO 1. No four-state simulator here runs
 concurrent assertions, so the four-state case rests on the probe of the
 disable terms and not on the assertions themselves.

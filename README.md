@@ -16,51 +16,51 @@ Release 1.2, run `rel12b`: macros in brown, standard-cell density in blue.
 The clock enters at the southwest corner. The signed-off design is ECO 1
 on this block: the RTL's assertions wait for the first reset, and the
 routed block is unchanged (see ECO 1). Its sign-off configuration,
-`signoff/siov_engine_eco1.toml`, passes on run `eco1b` (SIGNOFF PASS, 30
-checks passed). One of the project's own checks is still open: 19 trunk
+`signoff/siov_engine_eco1.toml`, passes on run `rel14` (SIGNOFF PASS, 30
+checks passed), one `make signoff` in a fresh clone of d4b5b31 from an
+empty build folder, in 2 h 10 min (peak 27.6 GB, in detailed routing). One of the project's own checks is still open: 19 trunk
 nets of `clk` leave M6 and M7 beyond pin access (listed below and in
 `signoff/pending`), so the block is not fully signed off.
 
 ## Targets and results
 
-Figures at the graded slow corner unless stated. `rel13` is `make eco` in a
-fresh clone of 3713837 from an empty build folder (grading, the flow to GDS
-and the routed-block repair, the flow of release 1.2). `eco1b` is
-`make signoff` at 762e8bb on that build: ECO 1, the hand-off views, the
-`signoff run --record` on ECO 1's configuration (`runs/signoff.csv`) and
-the own checks, whose summary read OPEN on `clock-report` alone
-(`runs/14-eco1-reset-checks.rst`). Every figure that `rel12b` also measured
-came out the same.
+Figures at the graded slow corner unless stated. `rel14` is `make signoff`
+in a fresh clone of d4b5b31 from an empty build folder, with no settings on
+the command line: grading, the flow to GDS, the routed-block repair, ECO 1,
+the hand-off views, the `signoff run --record` on ECO 1's configuration
+(`runs/signoff.csv`) and the own checks, whose summary read OPEN on
+`clock-report` alone (`runs/14-eco1-reset-checks.rst`). Every figure that
+`rel12b` also measured came out the same.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +17.1 ps in `func`, extracted, sign-off | eco1b | 762e8bb |
-| Setup in `shift`, 100 MHz | setup slack >= 0 | +4,540.8 ps, extracted, sign-off | eco1b | 762e8bb |
-| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +22.7 ps at SS, +10.9 at TT, +3.7 at FF in both modes, sign-off | eco1b | 762e8bb |
-| Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | no pin over at any corner in either mode, worst 99.7 ps at SS (a macro's data pin), clock pins 29.3 ps at most at TT, sign-off | eco1b | 762e8bb |
-| Port budgets, skew at port registers | within 5% of the period of the mean arrival | 23.4 ps of 55.6 on `clk` at SS, 0 of 2,176 port registers over, both modes, every corner, sign-off | eco1b | 762e8bb |
-| Clock tree skew | 80 ps | 53.3 ps on `clk` at SS, 44.8 at TT, 41.6 at FF; 18.4, 13.2 and 11.2 ps on `reg_clk` (extracted, `make clock-report`) | eco1b | 762e8bb |
-| Clock insertion delay | 350 ps | 313.4 ps on `clk` at SS, 246.2 at TT, 217.9 at FF; 107.9 ps on `reg_clk` at SS | eco1b | 762e8bb |
-| Clock trunks on M6 and M7 | none below M6 beyond pin access | **open**: 19 trunk nets, 44.6 um beyond the pin allowance, 1,241 of 6,800 um of trunk wire on M2 to M5 with pin access, trunks routed alone (`scripts/clock_wires.py`, `doc/clock_wires.rst`); route36, trunks routed with the rest on another placement: 13 nets, 18.2 um | eco1b | 762e8bb |
-| Spare cells | about 1% to 2% of the cells | 900 spares and 60 tie cells in 60 groups on a 16 um grid, 1.49% of the 60,417 cells, counted by kind and place (`make check-floorplan`) | eco1b | 762e8bb |
-| Throughput | 100% | 100% (`bench_throughput_pct`), sign-off | eco1b | 762e8bb |
-| Enqueue latency | 6 cycles at most | 4 cycles (`bench_enqueue_latency_cycles`), sign-off | eco1b | 762e8bb |
-| Placed cells | about 50,000 | 60,417 without taps after the repair, 960 spare and tie cells among them (59,567 in eco36e), at the smallest accepted `COMBINER_ENTRIES` (32) | eco1b | 762e8bb |
+| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +17.1 ps in `func`, extracted, sign-off | rel14 | d4b5b31 |
+| Setup in `shift`, 100 MHz | setup slack >= 0 | +4,540.8 ps, extracted, sign-off | rel14 | d4b5b31 |
+| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +22.7 ps at SS, +10.9 at TT, +3.7 at FF in both modes, sign-off | rel14 | d4b5b31 |
+| Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | no pin over at any corner in either mode, worst 99.7 ps at SS (a macro's data pin), clock pins 29.3 ps at most at TT, sign-off | rel14 | d4b5b31 |
+| Port budgets, skew at port registers | within 5% of the period of the mean arrival | 23.4 ps of 55.6 on `clk` at SS, 0 of 2,176 port registers over, both modes, every corner, sign-off | rel14 | d4b5b31 |
+| Clock tree skew | 80 ps | 53.3 ps on `clk` at SS, 44.8 at TT, 41.6 at FF; 18.4, 13.2 and 11.2 ps on `reg_clk` (extracted, `make clock-report`) | rel14 | d4b5b31 |
+| Clock insertion delay | 350 ps | 313.4 ps on `clk` at SS, 246.2 at TT, 217.9 at FF; 107.9 ps on `reg_clk` at SS | rel14 | d4b5b31 |
+| Clock trunks on M6 and M7 | none below M6 beyond pin access | **open**: 19 trunk nets, 44.6 um beyond the pin allowance, 1,241 of 6,800 um of trunk wire on M2 to M5 with pin access, trunks routed alone (`scripts/clock_wires.py`, `doc/clock_wires.rst`); route36, trunks routed with the rest on another placement: 13 nets, 18.2 um | rel14 | d4b5b31 |
+| Spare cells | about 1% to 2% of the cells | 900 spares and 60 tie cells in 60 groups on a 16 um grid, 1.49% of the 60,417 cells, counted by kind and place (`make check-floorplan`) | rel14 | d4b5b31 |
+| Throughput | 100% | 100% (`bench_throughput_pct`), sign-off | rel14 | d4b5b31 |
+| Enqueue latency | 6 cycles at most | 4 cycles (`bench_enqueue_latency_cycles`), sign-off | rel14 | d4b5b31 |
+| Placed cells | about 50,000 | 60,417 without taps after the repair, 960 spare and tie cells among them (59,567 in eco36e), at the smallest accepted `COMBINER_ENTRIES` (32) | rel14 | d4b5b31 |
 | Hold cells | no limit set | 1,751 cells named `hold*` by the flow's repairs, counted by name on the final database (eco36e: 2,141 by tracing, a different count) | rel12b | 3039092 |
-| SLVT share of cells | 25% at most | 6.20% of the routed cells (3,743 of 60,417), the clock tree's cells among them | eco1b | 762e8bb |
-| Outline | rectangle, 1.25:1 | core 165.294 x 206.550 um (1.2496:1), die 167.454 x 208.710 um (34,949 um2, frozen), sign-off | eco1b | 762e8bb |
+| SLVT share of cells | 25% at most | 6.20% of the routed cells (3,743 of 60,417), the clock tree's cells among them | rel14 | d4b5b31 |
+| Outline | rectangle, 1.25:1 | core 165.294 x 206.550 um (1.2496:1), die 167.454 x 208.710 um (34,949 um2, frozen), sign-off | rel14 | d4b5b31 |
 | Starting utilization | 52% | 52.14% | place32 | 75223a2 |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (sign-off routing check) | eco1b | 762e8bb |
-| Static IR drop | 2.5% per rail | 1.80% on VDD (12.6 mV) and 1.74% on VSS, sign-off, with 90.2 mW in all at TT, the SRAMs' share from their Liberty views (an estimate) | eco1b | 762e8bb |
-| Line and branch coverage | 90% | 99.5% lines, 99.4% branches | eco1b sign-off | 762e8bb |
-| Mutants caught | signoff's bars | 96.7% of all, 95% of control (2 survivors, listed below) | eco1b sign-off | 762e8bb |
-| Gate-level simulation | every bench run on both netlists | 22 of 22 | eco1b sign-off | 762e8bb |
-| Equivalence, RTL match, crossings, structure | pass | pass | eco1b sign-off | 762e8bb |
-| DRC, LVS, antennas | clean | router 0 violations; the kit's DRC deck passes sign-off's bar (258 rules run, 51,138 markers, all in 17 rules that stock blocks of the kit break too); LVS traced pass (no deck in the kit); the kit has no antenna rules | eco1b sign-off | 762e8bb |
-| Scan shift, every chain | pass | 16 of 16 chains on the repaired netlist, chains in leaf order | eco1b | 762e8bb |
-| Hand-off views | committed views equal the built ones | LEF, Liberty at SS, TT and FF and the SDC of each mode in `handoff/`, 6 of 6 equal (`[[rebuilt]]` in the sign-off run) | eco1b sign-off | 762e8bb |
-| ECO 1: layout unchanged | no cell or wire changed | 0 cells added, removed, resized or moved and 0 nets rerouted; `[frozen]` 26 of 26 against the repaired block (ports, netlist, clock tree, logic, placement, base layers, pins, pin order, outline and 17 routing layers) | eco1b sign-off | 762e8bb |
-| ECO 1: power-up in reset | no assertion fires before the reset has acted | 20 of 20 random starts of `powerup` pass with every assertion on (`make powerup`; the frozen RTL fails 6 of 20); in the four-state run every assertion is held off before the first reset and on after it (`make fourstate`) | eco1b | 762e8bb |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (sign-off routing check) | rel14 | d4b5b31 |
+| Static IR drop | 2.5% per rail | 1.80% on VDD (12.6 mV) and 1.74% on VSS, sign-off, with 90.2 mW in all at TT, the SRAMs' share from their Liberty views (an estimate) | rel14 | d4b5b31 |
+| Line and branch coverage | 90% | 99.5% lines, 99.4% branches | rel14 sign-off | d4b5b31 |
+| Mutants caught | signoff's bars | 96.7% of all, 95% of control (2 survivors, listed below) | rel14 sign-off | d4b5b31 |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 | rel14 sign-off | d4b5b31 |
+| Equivalence, RTL match, crossings, structure | pass | pass | rel14 sign-off | d4b5b31 |
+| DRC, LVS, antennas | clean | router 0 violations; the kit's DRC deck passes sign-off's bar (258 rules run, 51,138 markers, all in 17 rules that stock blocks of the kit break too); LVS traced pass (no deck in the kit); the kit has no antenna rules | rel14 sign-off | d4b5b31 |
+| Scan shift, every chain | pass | 16 of 16 chains on the repaired netlist, chains in leaf order | rel14 | d4b5b31 |
+| Hand-off views | committed views equal the built ones | LEF, Liberty at SS, TT and FF and the SDC of each mode in `handoff/`, 6 of 6 equal (`[[rebuilt]]` in the sign-off run) | rel14 sign-off | d4b5b31 |
+| ECO 1: layout unchanged | no cell or wire changed | 0 cells added, removed, resized or moved and 0 nets rerouted; `[frozen]` 26 of 26 against the repaired block (ports, netlist, clock tree, logic, placement, base layers, pins, pin order, outline and 17 routing layers) | rel14 sign-off | d4b5b31 |
+| ECO 1: power-up in reset | no assertion fires before the reset has acted | 20 of 20 random starts of `powerup` pass with every assertion on (`make powerup`; the frozen RTL fails 6 of 20); in the four-state run every assertion is held off before the first reset and on after it (`make fourstate`) | rel14 | d4b5b31 |
 
 ## Status
 
@@ -83,7 +83,7 @@ Closed:
 - ECO 1 (see below): every assertion of the RTL waits for its domain's
   first reset, shown failing on the frozen RTL and passing after the patch
   from random and from unknown power-up states, with the routed block
-  unchanged and signed off again (`eco1b`).
+  unchanged and signed off again (`rel14`).
 - The clock distribution (`flow/clock_tree.tcl`, `runs/09-designed-tree.rst`):
   a trunk and an H-tree of fixed buffers down to taps, mid buffers and one
   leaf level of clock gate clones and leaf buffers. Extracted skew and
@@ -94,12 +94,12 @@ Closed:
   stops if one is left below M6 away from a pin.
 - The scan chains are reordered by clock leaf after the tree
   (`flow/scan_restitch.tcl`), which nearly halved the hold cells (`cts34`).
-- Sign-off of ECO 1 (`eco1b`): `make eco` in a fresh clone of 3713837 with
-  an empty build folder (`rel13`) took 1 h 41 min, and `make signoff` at
-  762e8bb on that build took 23 min more, with no stage of the flow rebuilt. Its
-  `signoff run --record` on `signoff/siov_engine_eco1.toml` ended in
+- Sign-off of ECO 1 (`rel14`): `make signoff` in a fresh clone of d4b5b31
+  with an empty build folder ran through as one command in 2 h 10 min, and
+  its `signoff run --record` on `signoff/siov_engine_eco1.toml` ended in
   SIGNOFF PASS, 30 checks passed and antenna, levels, faults and record not
-  applicable (`runs/14-eco1-reset-checks.rst`, `runs/signoff.csv`). The
+  applicable (`runs/14-eco1-reset-checks.rst`, `runs/signoff.csv`). `eco1b`,
+  the same sign-off on `rel13`'s build, gave the same figures. The
   frozen design's own sign-off is `rel12b`: `make signoff` in a fresh clone
   of 3039092 ran through as one command in 2 h 16 min, with SIGNOFF PASS
   and 28 checks passed, and `signoff run --release` on the same build ended
@@ -153,7 +153,7 @@ Closed:
 
 Open:
 - 19 trunk nets of `clk` still leave M6 and M7 beyond pin access, 44.6 um
-  in all beyond the allowance of 1 um a pin (`rel12b` and `eco1b`, `doc/clock_wires.rst`).
+  in all beyond the allowance of 1 um a pin (`rel12b` and `rel14`, `doc/clock_wires.rst`).
   `route36`, whose trunks were routed with the other nets on another
   placement, read 13 nets and 18.2 um; route35 15 nets and 84.4 um, route33
   37 nets and 767.2 um. Three attempts acted on the global route (typing,
@@ -231,7 +231,7 @@ on that build, with those views, ended in SIGNOFF PASS with nothing open
 (`runs/13-release-1.2.rst`). The project's own clock-wire check is still
 open on 19 trunk nets, listed above. Release 1.1 came from `eco36e`.
 ECO 1 changes no view of the hand-off, and its sign-off run found the
-committed views equal to the ones built from `rel13` (`eco1b`).
+committed views equal to the ones built in `rel14`.
 
 ## Using the repository
 

@@ -58,3 +58,4 @@ Each run has a short record beside this table.
 | rel13 | 3713837, fresh clone, make eco | GDS and the routed-block repair | 60,417 | 0 (+17.1, flow's extraction after the repair) | 0 | +4.1 (flow's extraction) | 0 | 0 (router) | 10,267 | [14](14-eco1-reset-checks.rst) |
 | eco1a | make signoff at f8c2a17 on rel13's build | ECO 1, hand-off views, sign-off run with the frozen check in error, stopped | - | - | - | - | - | - | - | [14](14-eco1-reset-checks.rst) |
 | eco1b | make signoff at 762e8bb on rel13's build | ECO 1, hand-off views, whole sign-off run (SIGNOFF PASS), own checks (OPEN on clock-report) | 60,417 | 0 (+17.1, extracted, sign-off) | 0 | +3.7 (extracted, sign-off) | 0 | 0 (router), deck pass | 10,267 | [14](14-eco1-reset-checks.rst) |
+| rel14 | d4b5b31, fresh clone, make signoff | GDS, repair, ECO 1, hand-off views, whole sign-off run on ECO 1 (SIGNOFF PASS), own checks (OPEN on clock-report) | 60,417 | 0 (+17.1, extracted, sign-off) | 0 | +3.7 (extracted, sign-off) | 0 | 0 (router), deck pass | 10,267 | [14](14-eco1-reset-checks.rst) |
