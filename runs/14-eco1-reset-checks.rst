@@ -134,6 +134,11 @@ same 16 figures in ``runs/signoff.csv``, and its own checks read as
     SUMMARY OPEN SIGNOFF PASS siov_engine_eco1: 30 passed; not applicable: antenna, levels,
       faults, record, 1 of 17 own checks open: clock-report
 
+.. figure:: 14-eco1.png
+
+   ECO 1's database from ``rel14`` (``scripts/layout_picture.py``): macros in
+   brown, standard-cell density in blue, the same layout as ``rel12b``.
+
 The own checks of both runs: 16 of 17 pass, among them ``powerup`` (20 of 20 random
 starts), ``test-powerup`` (the frozen RTL fails 6 of 20 on
 ``count_within_size``), ``fourstate`` with the assertion-enable probe and

@@ -10,11 +10,11 @@ events into MSI writes. Software reaches every table through a four-phase
 register port on its own clock. The block is implemented flat on ASAP7 at
 900 MHz with the long-life grade applied, with fourteen SRAM macros.
 
-![Routed siov_engine](runs/13-release-1.2.png)
+![Routed siov_engine](runs/14-eco1.png)
 
-Release 1.2, run `rel12b`: macros in brown, standard-cell density in blue.
-The clock enters at the southwest corner. The signed-off design is ECO 1
-on this block: the RTL's assertions wait for the first reset, and the
+ECO 1, run `rel14`: macros in brown, standard-cell density in blue. The
+clock enters at the southwest corner. The layout is release 1.2's, and the
+signed-off design is ECO 1 on it: the RTL's assertions wait for the first reset, and the
 routed block is unchanged (see ECO 1). Its sign-off configuration,
 `signoff/siov_engine_eco1.toml`, passes on run `rel14` (SIGNOFF PASS, 30
 checks passed), one `make signoff` in a fresh clone of d4b5b31 from an
