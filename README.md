@@ -14,12 +14,13 @@ register port on its own clock. The block is implemented flat on ASAP7 at
 
 ECO 1, run `rel14`: macros in brown, standard-cell density in blue. The
 clock enters at the southwest corner. The layout is release 1.2's, and the
-signed-off design is ECO 1 on it: the RTL's assertions wait for the first reset, and the
-routed block is unchanged (see ECO 1). Its sign-off configuration,
-`signoff/siov_engine_eco1.toml`, passes on run `rel14` (SIGNOFF PASS, 30
-checks passed), one `make signoff` in a fresh clone of d4b5b31 from an
-empty build folder, in 2 h 10 min (peak 27.6 GB, in detailed routing). One of the project's own checks is still open: 19 trunk
-nets of `clk` leave M6 and M7 beyond pin access (listed below and in
+signed-off design is ECO 1 on it: the RTL's assertions wait for the first
+reset, and the routed block is unchanged (see ECO 1). Its sign-off
+configuration, `signoff/siov_engine_eco1.toml`, passes on run `rel14`
+(SIGNOFF PASS, 30 checks passed), one `make signoff` in a fresh clone of
+d4b5b31 from an empty build folder, in 2 h 10 min (peak 27.6 GB, in detailed
+routing). One of the project's own checks is still open: 19 trunk nets of
+`clk` leave M6 and M7 beyond pin access (listed below and in
 `signoff/pending`), so the block is not fully signed off.
 
 ## Targets and results
