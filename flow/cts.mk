@@ -5,7 +5,7 @@
 # each driving at most CLOCK_LEAF_FANOUT registers within CLOCK_LEAF_SPAN um.
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
 export CLOCK_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
-export CLOCK_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_SRAM_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_MID_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_TREE_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_HALF_NODES = 1
@@ -13,7 +13,7 @@ export CLOCK_LEAF_FANOUT = 12
 export CLOCK_LEAF_SPAN = 20
 export CLOCK_MID_FANOUT = 16
 export CLOCK_MID_SPAN = 40
-export CLOCK_TAP_FANOUT = 10
+export CLOCK_TAP_FANOUT = 5
 
 # The tree builder makes only the reg_clk tree, down to that clock's leaf drivers
 export CTS_ARGS = -sink_clustering_enable -no_insertion_delay -buf_list BUFx12_ASAP7_75t_SL \

@@ -1,9 +1,10 @@
-# Clock insertion delay and skew at one corner
+# Clock insertion delay, skew and slew at one corner
 # Run: openroad -exit -no_init clock_report.tcl, with CLOCK_ODB, CLOCK_SPEF, CLOCK_CORNER (slow, typical or
 # fast), CLOCK_LIBS (the corner's Liberty files) and optionally CLOCK_EDIT (a script that changes the
 # database first, for the bad-input test).
 set latency_limit 350.0
 set skew_limit 80.0
+set slew_limit 50.0
 
 foreach name {CLOCK_ODB CLOCK_SPEF CLOCK_CORNER CLOCK_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -61,8 +62,43 @@ foreach clock {clk reg_clk} {
   puts "     earliest $early_pin"
   puts "     latest   $late_pin"
 }
+# Read the slew of every pin on the clock networks
+# The timer's max slew check leaves out the SDC's limit on clock paths, so each pin is read here.
+set pins 0
+set over 0
+set worst 0.0
+set worst_pin ""
+foreach net [sta::find_all_clk_nets] {
+  set sta_net [get_nets [$net getName]]
+  foreach object [concat [get_pins -of_objects $sta_net] [get_ports -quiet -of_objects $sta_net]] {
+    set slew [get_property $object slew_max]
+    if {![string is double -strict $slew]} {
+      puts "CLOCK FAIL $corner: no slew on [get_full_name $object]"
+      exit 1
+    }
+    incr pins
+    if {$slew > $slew_limit} {
+      incr over
+      puts [format "     slew %6.1f ps on %s" $slew [get_full_name $object]]
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $object]
+    }
+  }
+}
+if {$pins == 0} {
+  puts "CLOCK FAIL $corner: no clock network pins found"
+  exit 1
+}
+if {$over} {
+  incr failures
+}
+puts [format "CLOCK %-4s %-7s slew    %d of %d clock network pins over %.0f ps, worst %.1f ps on %s" \
+  [expr {$over ? "FAIL" : "pass"}] $corner $over $pins $slew_limit $worst $worst_pin]
+
 if {$failures} {
-  puts "CLOCK FAIL $corner: $failures clocks over their limits"
+  puts "CLOCK FAIL $corner: $failures clock checks over their limits"
   exit 1
 }
 puts "CLOCK PASS $corner"
