@@ -120,6 +120,7 @@ ECO_LIBRARIES = ECO_SLOW_LIBS="$(GRADED_LIBS)" ECO_FAST_LIBS="$(KIT_FAST_LIBS) $
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_round1.odb $(ECO_LIBRARIES) \
+		ECO_ROUTE_DRC=$(WORK_HOME)/reports/asap7/siov_engine/base/5_route_drc.rpt \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_round1.log
 	ECO_INPUT=$(ECO_RESULTS)/6_1_round1.odb ECO_OUTPUT=$@ $(ECO_LIBRARIES) \
 		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log

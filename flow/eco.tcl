@@ -439,6 +439,34 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
+# Reroute the nets of the violations that the block's detailed route left, trunks among them
+# The trunks are held as special wires while the other nets are routed, so the router cannot move a
+# trunk out of a short with a signal net's pin access. In dev1 clk_mid49 ran on M2 over the access
+# point of a flop's D pin, and the signal net alone found no other way in.
+set route_drc [env_or ECO_ROUTE_DRC ""]
+if {$route_drc ne ""} {
+  if {![file isfile $route_drc]} {
+    puts "eco: FAIL no detailed route report $route_drc"
+    exit 1
+  }
+  set stream [open $route_drc]
+  set report [read $stream]
+  close $stream
+  set listed 0
+  foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "eco: FAIL net $name of $route_drc not found"
+      exit 1
+    }
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets $name $net
+      incr listed
+    }
+  }
+  progress "[regexp -all {violation type:} $report] violations left by the detailed route, $listed nets in them"
+}
+
 set destroyed 0
 dict for {name net} $nets {
   set wire [$net getWire]
