@@ -196,7 +196,7 @@ test-clock-report: $(CLOCK_ODB)
 	grep -q "^CLOCK FAIL typical" $(WORK_HOME)/clock/test-weak-leaves.log
 	! CLOCK_CORNER=typical CLOCK_LIBS="$(CLOCK_LIBS_typical)" CLOCK_EDIT=tests/cases/clock/weak_sram_buffers.tcl $(CLOCK_REPORT) \
 		| tee $(WORK_HOME)/clock/test-weak-sram-buffers.log
-	grep -q "^CLOCK FAIL typical +slew" $(WORK_HOME)/clock/test-weak-sram-buffers.log
+	grep -qE "^CLOCK FAIL typical +slew" $(WORK_HOME)/clock/test-weak-sram-buffers.log
 	! openroad -python -exit -no_splash scripts/clock_wires.py $(CLOCK_ODB) tests/cases/clock/trunk_layers_m7.py \
 		| tee $(WORK_HOME)/clock/test-trunk-layers.log
 	grep -q "^CLOCKWIRES FAIL .* trunk nets below M6" $(WORK_HOME)/clock/test-trunk-layers.log
