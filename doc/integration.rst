@@ -10,8 +10,9 @@ specification.
 
 .. include:: generated/run.rst
 
-These notes go with release 1.2 of the block (the release note in ``doc``).
-The tables hold the figures of run |figures_run|, whose release sign-off
+These notes go with release 1.2 of the block (the release note in ``doc``)
+and with the clock tree built since, which holds every clock pin under
+50 ps. The tables hold the figures of run |figures_run|, whose release sign-off
 ended in |figures_verdict|, and of the hand-off views and clock report built
 from the same database. Each table names its run. The
 few figures of earlier runs in the text name theirs.
@@ -95,7 +96,7 @@ the repository's ``handoff`` folder: ``siov_engine.lef``, the Liberty
 models ``siov_engine_SS.lib``, ``siov_engine_TT.lib`` and
 ``siov_engine_FF.lib``, and the constraints ``siov_engine_func.sdc`` and
 ``siov_engine_shift.sdc``. Each begins with a comment that names its
-generator. They were built in ``rel12b``, and the sign-off command compares
+generator. They were built in ``dev1``, and the sign-off command compares
 them with the views of each new build. The GDS, the netlists and the SPEF
 are not committed; ``make handoff`` builds them.
 
@@ -503,8 +504,8 @@ Open items
 
 - One figure in the text is still that of ``route32l``: the shift of the
   port paths under ideal clocks. Take it again with the next hand-off build.
-- ``signoff`` passes on ``rel12b``. 19 trunk nets of ``clk`` leave M6 and
-  M7 beyond pin access, 44.6 um in all, which the project's own clock-wire
+- ``signoff`` passes on ``dev1r``. 18 trunk nets of ``clk`` leave M6 and
+  M7 beyond pin access, 47.4 um in all, which the project's own clock-wire
   check does not accept.
 - The SRAMs are placeholders, without layout and with power from their
   Liberty views.

@@ -290,11 +290,12 @@ Clocks, resets and test
 ``clk`` enters at the southwest corner, where the NIC's clock spine ends.
 Its distribution is built by the flow's own script (``flow/clock_tree.tcl``)
 rather than grown by the tree builder, so that every register and SRAM clock
-pin is reached through the same nine cells. ``reg_clk`` has its own small tree
-in the south, made by the tree builder from its pin down to that clock's leaf
-drivers. Every net from a clock pin down to a leaf driver's input is a trunk,
-typed as clock and routed on M6 and M7. Only the leaf nets, from a leaf driver
-to its registers, use the lower layers. Clock nets are held to 50 ps of slew.
+pin is reached through the same eight cells. ``reg_clk`` has its own small tree
+in the south, made by the tree builder from a BUFx24 at its pin down to that
+clock's leaf drivers. Every net from a clock pin down to a leaf driver's input
+is a trunk, typed as clock and routed on M6 and M7. Only the leaf nets, from a
+leaf driver to its registers, use the lower layers. Every pin of both clock
+networks is held to 50 ps of slew at every corner.
 
 The levels of ``clk`` are these:
 
@@ -303,18 +304,27 @@ The levels of ``clk`` are these:
   quarter of the core width to either side, four quadrant nodes a quarter of
   the height above and below those, and sixteen end points an eighth of the
   width and height from the quadrant nodes;
-- at each end point, one tap for every ten mid buffers in its sixteenth of the
-  core;
+- at each end point, one tap for every five mid buffers in its sixteenth of
+  the core;
 - mid buffers, each at the centre of at most 16 leaf drivers within 40 um;
 - the leaf drivers, each at the centre of at most 12 registers within 20 um.
+
+Every buffer of the H-tree drives one branch. The centre drives a buffer at
+each half-die node for each of its two quadrants, and each of those drives a
+buffer at its quadrant node for each end point. A net above the taps
+therefore runs along one branch, with its loads at the far end. With one
+buffer at each node, a quadrant net ran to all four end points and up to nine
+taps, and a tap drove up to ten mid buffers over its whole sixteenth. Their
+far pins read up to 69 ps of slew at SS after extraction.
 
 The RTL has one clock gate for each enable, and some of them gate up to 713
 flops. The script splits every gate into clones, one for each cluster of its
 registers, so that the clone is the leaf driver of its cluster and its enable
 travels to it as data. Free registers get a leaf buffer (BUFx6f) in the same
-way, and each SRAM a BUFx12f beside its clock pins. Points of the H-tree that
-fall on a macro move to the nearest free space beyond it, and an end point
-with no registers in its sixteenth of the core gets no tap.
+way, and each SRAM a BUFx24 beside its clock pins, since a register file has
+two clock pins of 25 fF each. Points of the H-tree that fall on a macro move
+to the nearest free space beyond it, and an end point with no registers in its
+sixteenth of the core gets no tap.
 
 Each of the 32 pending words of the interrupt generator is placed as one
 cluster: its 32 registers, its clock gate and the driver of the gate's
@@ -326,41 +336,42 @@ four clones within 7 um and its enable needs no buffer.
 
 The table gives the budget of the path from the ``clk`` pin to a register at
 the graded SS corner. It was measured on the placed design with M6 wire
-estimates (run cts33 in ``runs/``).
+estimates and without the constraints' derates (run dev1 in ``runs/``).
 
-=============================  ========  ===============  ===================
-Stage                          Cell      Wire to next     Arrival at output
-                                         stage (um)       (ps)
-=============================  ========  ===============  ===================
-Pin buffer                     BUFx24    93               37
-Trunk repeater                 BUFx24    93               79
-Core centre                    BUFx24    41               124
-Half-die nodes (2)             BUFx24    52               162
-Quadrant nodes (4)             BUFx24    47               200 to 204
-Taps (23)                      BUFx24    up to 47         241 to 251
-Mid buffers (139)              BUFx24    up to 28         268 to 300
-Leaf drivers (1,722)           ICGx5,    up to 14         294 to 336
-                               BUFx6f,
-                               BUFx12f
-Register and SRAM clock pins                              297 to 337
-=============================  ========  ===============  ===================
+=============================  ==============  ========  ===================
+Stage                          Cell            Count     Arrival at output
+                                                         (ps)
+=============================  ==============  ========  ===================
+Pin buffer                     BUFx24          1         35
+Trunk repeater                 BUFx24          1         75
+Core centre                    BUFx24          1         119
+Half-die nodes                 BUFx24          4         155 to 156
+Quadrant nodes                 BUFx24          16        193 to 197
+Taps                           BUFx24          39        222 to 235
+Mid buffers                    BUFx24          140       250 to 273
+Leaf drivers                   ICGx5, BUFx6f,  1,497     277 to 307
+                               BUFx24
+Register and SRAM clock pins                             265 to 310
+=============================  ==============  ========  ===================
 
-Every cell of the tree is SLVT, about 1,900 cells. The pins arrive 297 to 337
-ps after the clock edge, 40 ps of skew, with 13 ps left under the insertion
-delay limit of 350 ps for routing and extraction. The skew splits into 10 ps across the taps (the quadrant nodes
-drive different numbers of taps), 21 ps more across the mid buffers (the wire
-from the end point to a mid buffer and the number of leaf drivers it drives
-differ) and 9 ps more across the leaf drivers. At TT and FF every stage is
-faster, and so the spread shrinks with the delays. After routing and
-extraction (run route33) the pins arrive 267.9 to 327.2 ps after the edge at
-SS, 59.2 ps of skew, and the skew is 50.4 ps at TT and 48.2 ps at FF. These
-figures are taken without the constraints' 5% derates, which timing
-sign-off applies on top.
+The pins arrive 265 to 310 ps after the clock edge, 45 ps of skew, with 40 ps
+left under the insertion delay limit of 350 ps for routing and extraction.
+Most of the skew builds up below the quadrant nodes, since the wire from an
+end point to a mid buffer and the number of leaf drivers that a mid buffer
+drives differ. At TT and FF every stage is faster, and so the spread shrinks
+with the delays. After routing and extraction (run dev1) the pins arrive
+252.2 to 305.6 ps after the edge at SS, 53.4 ps of skew, and the skew is
+45.3 ps at TT and 42.4 ps at FF. The worst clock pin slew is 45.4 ps at SS,
+43.4 ps at TT and 45.1 ps at FF, on a mid buffer's input. These figures come
+from the clock report (``make clock-report``) on the flow's extraction.
 
 ``reg_clk`` drives 96 registers in the south. Its two clock gates are split
-into eleven clones in the same way, and its free registers get two leaf
-buffers, so that the tree builder balances leaf drivers only. In route33 its
-pins arrive 95.8 to 109.8 ps after the edge at SS, 14.0 ps of skew.
+into nine clones in the same way, and its free registers get three leaf
+buffers, so that the tree builder balances leaf drivers only. The tree
+builder places its root buffer at the centre of the tree, 37 um from the pin,
+and the buffer at the pin keeps the port's weak driving cell off that wire.
+In dev1 the pins of ``reg_clk`` arrive 98.9 to 118.7 ps after the edge at SS,
+19.8 ps of skew.
 
 The tree builder's double-spacing rule is taken off the clock nets before
 routing, because the clock nets held to M6 and M7 overflowed with it. Global

@@ -5,6 +5,7 @@
 # each driving at most CLOCK_LEAF_FANOUT registers within CLOCK_LEAF_SPAN um.
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
 export CLOCK_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
+# A register file has two clock pins of 25 fF, and a BUFx12f gave them 57 ps of slew at SS.
 export CLOCK_SRAM_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_MID_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_TREE_BUFFER = BUFx24_ASAP7_75t_SL
@@ -13,6 +14,7 @@ export CLOCK_LEAF_FANOUT = 12
 export CLOCK_LEAF_SPAN = 20
 export CLOCK_MID_FANOUT = 16
 export CLOCK_MID_SPAN = 40
+# Ten mid buffers on one tap read up to 66 ps of slew at SS after extraction, against 50 allowed.
 export CLOCK_TAP_FANOUT = 5
 
 # The tree builder makes only the reg_clk tree, down to that clock's leaf drivers

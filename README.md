@@ -10,58 +10,56 @@ events into MSI writes. Software reaches every table through a four-phase
 register port on its own clock. The block is implemented flat on ASAP7 at
 900 MHz with the long-life grade applied, with fourteen SRAM macros.
 
-![Routed siov_engine](runs/14-eco1.png)
+![Routed siov_engine](runs/15-clock-slew.png)
 
-ECO 1, run `rel14`: macros in brown, standard-cell density in blue. The
-clock enters at the southwest corner. The layout is release 1.2's, and the
-signed-off design is ECO 1 on it: the RTL's assertions wait for the first
-reset, and the routed block is unchanged (see ECO 1). Its sign-off
-configuration, `signoff/siov_engine_eco1.toml`, passes on run `rel14`
-(SIGNOFF PASS, 30 checks passed), one `make signoff` in a fresh clone of
-d4b5b31 from an empty build folder, in 2 h 10 min (peak 27.6 GB, in detailed
-routing). One of the project's own checks is still open: 19 trunk nets of
+ECO 1 on run `dev1`: macros in brown, standard-cell density in blue. The
+clock enters at the southwest corner. The signed-off design is ECO 1 (the
+RTL's assertions wait for the first reset) on the layout of `dev1`, whose
+clock tree holds every clock pin under 50 ps (see Clock slew). Its sign-off
+configuration, `signoff/siov_engine_eco1.toml`, passes on run `dev1s4`
+(SIGNOFF PASS, 30 checks passed), `make signoff` at cadb10a on the build of
+`dev1`. One of the project's own checks is still open: 18 trunk nets of
 `clk` leave M6 and M7 beyond pin access (listed below and in
 `signoff/pending`), so the block is not fully signed off.
 
 ## Targets and results
 
-Figures at the graded slow corner unless stated. `rel14` is `make signoff`
-in a fresh clone of d4b5b31 from an empty build folder, with no settings on
-the command line: grading, the flow to GDS, the routed-block repair, ECO 1,
-the hand-off views, the `signoff run --record` on ECO 1's configuration
-(`runs/signoff.csv`) and the own checks, whose summary read OPEN on
-`clock-report` alone (`runs/14-eco1-reset-checks.rst`). Every figure that
-`rel12b` also measured came out the same.
+Figures at the graded slow corner unless stated. `dev1` is the flow from
+the placement of 4b3b590 (`base15`) with the clock tree of e65dbd4, to GDS
+and the routed-block repair of cc53d5f. `dev1s4` is `make signoff` at
+cadb10a on that build: ECO 1, the hand-off views, the `signoff run
+--record` on ECO 1's configuration (`runs/signoff.csv`) and the own checks
+(`runs/15-clock-slew.rst`). No fresh clone was built for it.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +17.1 ps in `func`, extracted, sign-off | rel14 | d4b5b31 |
-| Setup in `shift`, 100 MHz | setup slack >= 0 | +4,540.8 ps, extracted, sign-off | rel14 | d4b5b31 |
-| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +22.7 ps at SS, +10.9 at TT, +3.7 at FF in both modes, sign-off | rel14 | d4b5b31 |
-| Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | no pin over at any corner in either mode, worst 99.7 ps at SS (a macro's data pin), clock pins 29.3 ps at most at TT, sign-off | rel14 | d4b5b31 |
-| Port budgets, skew at port registers | within 5% of the period of the mean arrival | 23.4 ps of 55.6 on `clk` at SS, 0 of 2,176 port registers over, both modes, every corner, sign-off | rel14 | d4b5b31 |
-| Clock tree skew | 80 ps | 53.3 ps on `clk` at SS, 44.8 at TT, 41.6 at FF; 18.4, 13.2 and 11.2 ps on `reg_clk` (extracted, `make clock-report`) | rel14 | d4b5b31 |
-| Clock insertion delay | 350 ps | 313.4 ps on `clk` at SS, 246.2 at TT, 217.9 at FF; 107.9 ps on `reg_clk` at SS | rel14 | d4b5b31 |
-| Clock trunks on M6 and M7 | none below M6 beyond pin access | **open**: 19 trunk nets, 44.6 um beyond the pin allowance, 1,241 of 6,800 um of trunk wire on M2 to M5 with pin access, trunks routed alone (`scripts/clock_wires.py`, `doc/clock_wires.rst`); route36, trunks routed with the rest on another placement: 13 nets, 18.2 um | rel14 | d4b5b31 |
-| Spare cells | about 1% to 2% of the cells | 900 spares and 60 tie cells in 60 groups on a 16 um grid, 1.49% of the 60,417 cells, counted by kind and place (`make check-floorplan`) | rel14 | d4b5b31 |
-| Throughput | 100% | 100% (`bench_throughput_pct`), sign-off | rel14 | d4b5b31 |
-| Enqueue latency | 6 cycles at most | 4 cycles (`bench_enqueue_latency_cycles`), sign-off | rel14 | d4b5b31 |
-| Placed cells | about 50,000 | 60,417 without taps after the repair, 960 spare and tie cells among them (59,567 in eco36e), at the smallest accepted `COMBINER_ENTRIES` (32) | rel14 | d4b5b31 |
-| Hold cells | no limit set | 1,751 cells named `hold*` by the flow's repairs, counted by name on the final database (eco36e: 2,141 by tracing, a different count) | rel12b | 3039092 |
-| SLVT share of cells | 25% at most | 6.20% of the routed cells (3,743 of 60,417), the clock tree's cells among them | rel14 | d4b5b31 |
-| Outline | rectangle, 1.25:1 | core 165.294 x 206.550 um (1.2496:1), die 167.454 x 208.710 um (34,949 um2, frozen), sign-off | rel14 | d4b5b31 |
+| Core clock `clk`, 900 MHz at the graded SS corner | setup slack >= 0 | +15.3 ps in `func`, extracted, sign-off | dev1s4 | cadb10a |
+| Setup in `shift`, 100 MHz | setup slack >= 0 | +4,573.8 ps, extracted, sign-off | dev1s4 | cadb10a |
+| Hold, 8 ps uncertainty | slack >= 0 at SS and FF | +24.0 ps at SS, +11.8 at TT, +4.0 at FF in both modes, sign-off | dev1s4 | cadb10a |
+| Slew, capacitance and fanout | 100 ps on data, 50 ps on clocks | no data pin over at any corner in either mode, worst 97.3 ps at SS (sign-off); every pin of both clock networks under 50 ps, worst 45.4 ps at SS, 43.4 at TT and 45.1 at FF (`make clock-report`, since the sign-off command's electrical check leaves the clock-path limit out) | dev1s4 | cadb10a |
+| Port budgets, skew at port registers | within 5% of the period of the mean arrival | 22.2 ps of 55.6 on `clk` at SS, 0 of 2,176 port registers over, both modes, every corner, sign-off | dev1s4 | cadb10a |
+| Clock tree skew | 80 ps | 53.4 ps on `clk` at SS, 45.3 at TT, 42.4 at FF; 19.8, 14.1 and 11.9 ps on `reg_clk` (extracted, `make clock-report`) | dev1s4 | cadb10a |
+| Clock insertion delay | 350 ps | 305.6 ps on `clk` at SS, 241.7 at TT, 215.4 at FF; 118.7 ps on `reg_clk` at SS | dev1s4 | cadb10a |
+| Clock trunks on M6 and M7 | none below M6 beyond pin access | **open**: 18 trunk nets, 47.4 um beyond the pin allowance, 1,260 of 7,204 um of trunk wire on M2 to M5 with pin access, trunks routed alone (`scripts/clock_wires.py`, `doc/clock_wires.rst`) | dev1s4 | cadb10a |
+| Spare cells | about 1% to 2% of the cells | 900 spares and 60 tie cells in 60 groups on a 16 um grid, 1.49% of the 60,440 cells, counted by kind and place (`make check-floorplan`) | dev1s4 | cadb10a |
+| Throughput | 100% | 100% (`bench_throughput_pct`), sign-off | dev1s4 | cadb10a |
+| Enqueue latency | 6 cycles at most | 4 cycles (`bench_enqueue_latency_cycles`), sign-off | dev1s4 | cadb10a |
+| Placed cells | about 50,000 | 60,440 without taps after the repair, 960 spare and tie cells among them, at the smallest accepted `COMBINER_ENTRIES` (32) | dev1s4 | cadb10a |
+| Hold cells | no limit set | 1,792 cells named `hold*` by the flow's repairs, counted by name on the final database | dev1s4 | cadb10a |
+| SLVT share of cells | 25% at most | 6.24% of the routed cells (3,770 of 60,440), the clock tree's cells among them | dev1s4 | cadb10a |
+| Outline | rectangle, 1.25:1 | core 165.294 x 206.550 um (1.2496:1), die 167.454 x 208.710 um (34,949 um2, frozen), sign-off | dev1s4 | cadb10a |
 | Starting utilization | 52% | 52.14% | place32 | 75223a2 |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (sign-off routing check) | rel14 | d4b5b31 |
-| Static IR drop | 2.5% per rail | 1.80% on VDD (12.6 mV) and 1.74% on VSS, sign-off, with 90.2 mW in all at TT, the SRAMs' share from their Liberty views (an estimate) | rel14 | d4b5b31 |
-| Line and branch coverage | 90% | 99.5% lines, 99.4% branches | rel14 sign-off | d4b5b31 |
-| Mutants caught | signoff's bars | 96.7% of all, 95% of control (2 survivors, listed below) | rel14 sign-off | d4b5b31 |
-| Gate-level simulation | every bench run on both netlists | 22 of 22 | rel14 sign-off | d4b5b31 |
-| Equivalence, RTL match, crossings, structure | pass | pass | rel14 sign-off | d4b5b31 |
-| DRC, LVS, antennas | clean | router 0 violations; the kit's DRC deck passes sign-off's bar (258 rules run, 51,138 markers, all in 17 rules that stock blocks of the kit break too); LVS traced pass (no deck in the kit); the kit has no antenna rules | rel14 sign-off | d4b5b31 |
-| Scan shift, every chain | pass | 16 of 16 chains on the repaired netlist, chains in leaf order | rel14 | d4b5b31 |
-| Hand-off views | committed views equal the built ones | LEF, Liberty at SS, TT and FF and the SDC of each mode in `handoff/`, 6 of 6 equal (`[[rebuilt]]` in the sign-off run) | rel14 sign-off | d4b5b31 |
-| ECO 1: layout unchanged | no cell or wire changed | 0 cells added, removed, resized or moved and 0 nets rerouted; `[frozen]` 26 of 26 against the repaired block (ports, netlist, clock tree, logic, placement, base layers, pins, pin order, outline and 17 routing layers) | rel14 sign-off | d4b5b31 |
-| ECO 1: power-up in reset | no assertion fires before the reset has acted | 20 of 20 random starts of `powerup` pass with every assertion on (`make powerup`; the frozen RTL fails 6 of 20); in the four-state run every assertion is held off before the first reset and on after it (`make fourstate`) | rel14 | d4b5b31 |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 (sign-off routing check) | dev1s4 | cadb10a |
+| Static IR drop | 2.5% per rail | 1.85% on VDD (13.0 mV) and 1.74% on VSS, sign-off, with 90.6 mW in all at TT, the SRAMs' share from their Liberty views (an estimate) | dev1s4 | cadb10a |
+| Line and branch coverage | 90% | 99.5% lines, 99.4% branches | dev1s4 sign-off | cadb10a |
+| Mutants caught | signoff's bars | 96.7% of all, 95% of control (2 survivors, listed below) | dev1s4 sign-off | cadb10a |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 | dev1s4 sign-off | cadb10a |
+| Equivalence, RTL match, crossings, structure | pass | pass | dev1s4 sign-off | cadb10a |
+| DRC, LVS, antennas | clean | router 0 violations after the repair; the kit's DRC deck passes sign-off's bar (258 rules run, 51,302 markers, all in rules that stock blocks of the kit break too); LVS traced pass (no deck in the kit); the kit has no antenna rules | dev1s4 sign-off | cadb10a |
+| Scan shift, every chain | pass | 16 of 16 chains on the repaired netlist, chains in leaf order | dev1s4 | cadb10a |
+| Hand-off views | committed views equal the built ones | LEF, Liberty at SS, TT and FF and the SDC of each mode in `handoff/`, 6 of 6 equal (`[[rebuilt]]` in the sign-off run) | dev1s4 sign-off | cadb10a |
+| ECO 1: layout unchanged | no cell or wire changed | 0 cells added, removed, resized or moved and 0 nets rerouted; `[frozen]` 26 of 26 against the repaired block (ports, netlist, clock tree, logic, placement, base layers, pins, pin order, outline and 17 routing layers) | dev1s4 sign-off | cadb10a |
+| ECO 1: power-up in reset | no assertion fires before the reset has acted | 20 of 20 random starts of `powerup` pass with every assertion on (`make powerup`; the frozen RTL fails 6 of 20); in the four-state run every assertion is held off before the first reset and on after it (`make fourstate`) | dev1s4 | cadb10a |
 
 ## Status
 
@@ -84,23 +82,25 @@ Closed:
 - ECO 1 (see below): every assertion of the RTL waits for its domain's
   first reset, shown failing on the frozen RTL and passing after the patch
   from random and from unknown power-up states, with the routed block
-  unchanged and signed off again (`rel14`).
+  unchanged and signed off again (`rel14`, and on the new clock tree in
+  `dev1s4`).
 - The clock distribution (`flow/clock_tree.tcl`, `runs/09-designed-tree.rst`):
   a trunk and an H-tree of fixed buffers down to taps, mid buffers and one
   leaf level of clock gate clones and leaf buffers. Extracted skew and
-  insertion delay meet their limits on both clocks at every corner. Every
+  insertion delay meet their limits on both clocks at every corner, and
+  every clock pin is under 50 ps of slew (see Clock slew). Every
   trunk net is typed as clock, and global routing stops if one is not.
 - The trunks' global-route guides are moved to M6 and M7 after global
   routing (`flow/trunk_guides.tcl`, `runs/10-trunk-guides.rst`), and the flow
   stops if one is left below M6 away from a pin.
 - The scan chains are reordered by clock leaf after the tree
   (`flow/scan_restitch.tcl`), which nearly halved the hold cells (`cts34`).
-- Sign-off of ECO 1 (`rel14`): `make signoff` in a fresh clone of d4b5b31
-  with an empty build folder ran through as one command in 2 h 10 min, and
-  its `signoff run --record` on `signoff/siov_engine_eco1.toml` ended in
-  SIGNOFF PASS, 30 checks passed and antenna, levels, faults and record not
-  applicable (`runs/14-eco1-reset-checks.rst`, `runs/signoff.csv`). `eco1b`,
-  the same sign-off on `rel13`'s build, gave the same figures. The
+- Sign-off of ECO 1 on the new clock tree (`dev1s4`): `make signoff` at
+  cadb10a on the build of `dev1` ended in SIGNOFF PASS, 30 checks passed
+  and antenna, levels, faults and record not applicable
+  (`runs/15-clock-slew.rst`, `runs/signoff.csv`). On the layout of release
+  1.2, `rel14` (`make signoff` in a fresh clone of d4b5b31) and `eco1b`
+  gave SIGNOFF PASS as well (`runs/14-eco1-reset-checks.rst`). The
   frozen design's own sign-off is `rel12b`: `make signoff` in a fresh clone
   of 3039092 ran through as one command in 2 h 16 min, with SIGNOFF PASS
   and 28 checks passed, and `signoff run --release` on the same build ended
@@ -111,7 +111,8 @@ Closed:
 - The routed-block repair (`make eco`), a stage of `make signoff`: it
   buffers or sizes the drivers of the nets that the extraction reads over
   the slew limit, repairs slew, setup and hold, and reroutes only the
-  changed nets, in windows of bounded memory. It runs twice, so that the
+  changed nets and both nets of any violation that detailed routing left
+  against a held trunk, in windows of bounded memory. It runs twice, so that the
   second round reads the extraction of the first round's new routes, and
   it fails if a net is left unrouted (`make test-eco-unrouted`).
 - The hand-off views (`make handoff`, on the repaired block): GDS, LEF,
@@ -144,7 +145,7 @@ Closed:
   bench refuses a bench that reaches inside the design, so the guard runs in
   the project's own bench script, not in `signoff`.
 - The integration notes take their tables from one run through
-  `make integration-doc` (`scripts/integration_tables.py`, now `rel12b`,
+  `make integration-doc` (`scripts/integration_tables.py`, now `dev1r`,
   the spare cells among them), and `make worst-paths`, `make picture-clocks`
   and `make picture-nets` write a run record's worst endpoints, its clock
   wires by layer and chosen trunk nets zoomed (`runs/13-release-1.2.rst`).
@@ -153,8 +154,9 @@ Closed:
   the four-state run and the `powerup` run on ECO 1's sources.
 
 Open:
-- 19 trunk nets of `clk` still leave M6 and M7 beyond pin access, 44.6 um
-  in all beyond the allowance of 1 um a pin (`rel12b` and `rel14`, `doc/clock_wires.rst`).
+- 18 trunk nets of `clk` still leave M6 and M7 beyond pin access, 47.4 um
+  in all beyond the allowance of 1 um a pin (`dev1s4`, `doc/clock_wires.rst`;
+  19 nets and 44.6 um in `rel12b` and `rel14`).
   `route36`, whose trunks were routed with the other nets on another
   placement, read 13 nets and 18.2 um; route35 15 nets and 84.4 um, route33
   37 nets and 767.2 um. Three attempts acted on the global route (typing,
@@ -218,8 +220,27 @@ stays as it is. `make eco1` writes it as the ECO's database, and the
 report wrote, since the command refuses a start that is byte for byte the
 final layout. `make signoff` builds ECO 1 and runs the sign-off command on
 `signoff/siov_engine_eco1.toml`, and `make function`, `make bench`,
-`make fourstate` and CI run on ECO 1's sources. The hand-off views are
-unchanged.
+`make fourstate` and CI run on ECO 1's sources. ECO 1 itself changes no
+hand-off view.
+
+## Clock slew
+
+The constraints hold every clock path to 50 ps of transition
+(`set_max_transition 50 -clock_path`), as the grade requires. The timer's
+max slew check leaves that limit out, so the sign-off command's electrical
+check and the flow's repairs judged clock pins against the 100 ps data
+limit only. On the layout of release 1.2, 15 clock pins were over 50 ps
+at SS in both modes, up to 69.4 ps at a tap input, and 8 at TT and FF.
+
+The tree now gives every H-tree buffer one branch, one tap to five mid
+buffers, a BUFx24 to each SRAM and a BUFx24 at the `reg_clk` pin
+(`doc/spec.rst`, Clocks, resets and test). `make clock-report` reads every
+pin of both clock networks at SS, TT and FF and fails above 50 ps, with a
+bad input that must fail (`make test-clock-report`). It stands in for the
+sign-off command's electrical check on clock pins. In `dev1s4` the worst
+clock pin reads 45.4 ps at SS, 43.4 ps at TT and 45.1 ps at FF, and no pin
+is over (`runs/15-clock-slew.rst`). The clock report reads the `func`
+constraints, since the clock network is the same in `shift`.
 
 ## Release
 
@@ -230,9 +251,16 @@ checks. Its views of the LEF, the Liberty models and the SDC are committed
 in `handoff/` (aaa32a2), and `signoff run signoff/siov_engine.toml --release`
 on that build, with those views, ended in SIGNOFF PASS with nothing open
 (`runs/13-release-1.2.rst`). The project's own clock-wire check is still
-open on 19 trunk nets, listed above. Release 1.1 came from `eco36e`.
-ECO 1 changes no view of the hand-off, and its sign-off run found the
-committed views equal to the ones built in `rel14`.
+open, listed above. Release 1.1 came from `eco36e`.
+
+The clock tree has changed since release 1.2 (see Clock slew), so the
+Liberty models and the mode constraints in `handoff/` are now those of
+`dev1` (cadb10a), and the LEF is unchanged. `dev1s4`'s sign-off run found
+them equal to the views that it built, and `signoff run
+signoff/siov_engine_eco1.toml --release` on the same build (`dev1r`) ended in
+SIGNOFF PASS, 31 passed. The integration notes' tables come from `dev1r`.
+`doc/release.rst` still describes release 1.2, and no new release note has
+been written.
 
 ## Using the repository
 
@@ -250,7 +278,7 @@ Yosys with read_slang, Icarus Verilog, Verilator, Python 3 and GNU make.
 | `make check-slvt`, `make check-grade`, `make fourstate` | the project's own checks, each with its bad input |
 | `make bench`, `make test-irq-slot-guard` | every bench run of ECO 1's sources with the slot guard of the interrupt generator bound in, and the guard on a planted defect |
 | `make cts`, `make route`, `make final` | clock tree, routing, final report and GDS |
-| `make scan-shift`, `make clock-report` | scan shift through every chain, and clock latency, skew and wire layers, each with a bad-input test target |
+| `make scan-shift`, `make clock-report` | scan shift through every chain, and clock latency, skew, the slew of every clock pin and wire layers, each with a bad-input test target |
 | `make signoff` | everything to GDS, the hand-off views, the whole `signoff` run, the own checks and their summary |
 | `make integration-doc`, `make worst-paths`, `make picture-clocks`, `make picture-nets` | the integration notes' tables, a run's worst endpoints, its clock wires by layer and chosen trunk nets zoomed, from a release run (`DOC_RUN`) |
 | `make eco` | slew, capacitance and hold repair of the routed block, with only the changed nets rerouted |

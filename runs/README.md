@@ -59,3 +59,11 @@ Each run has a short record beside this table.
 | eco1a | make signoff at f8c2a17 on rel13's build | ECO 1, hand-off views, sign-off run with the frozen check in error, stopped | - | - | - | - | - | - | - | [14](14-eco1-reset-checks.rst) |
 | eco1b | make signoff at 762e8bb on rel13's build | ECO 1, hand-off views, whole sign-off run (SIGNOFF PASS), own checks (OPEN on clock-report) | 60,417 | 0 (+17.1, extracted, sign-off) | 0 | +3.7 (extracted, sign-off) | 0 | 0 (router), deck pass | 10,267 | [14](14-eco1-reset-checks.rst) |
 | rel14 | d4b5b31, fresh clone, make signoff | GDS, repair, ECO 1, hand-off views, whole sign-off run on ECO 1 (SIGNOFF PASS), own checks (OPEN on clock-report) | 60,417 | 0 (+17.1, extracted, sign-off) | 0 | +3.7 (extracted, sign-off) | 0 | 0 (router), deck pass | 10,267 | [14](14-eco1-reset-checks.rst) |
+| base15 | 4b3b590, make eco on a new machine | detailed route, stopped; its trunk wires read after global routing | - | - | - | - | 0 | - | - | [15](15-clock-slew.rst) |
+| dev2 | dev1's tree with taps at the centre of eight mid buffers (4 threads) | global route and trunk step, stopped; trunk wires read | - | - | - | - | 0 | - | - | [15](15-clock-slew.rst) |
+| dev1 | e65dbd4 from base15's placement (clock tree on 4 threads, the rest on 10) | GDS and the routed-block repair | 60,454 in the netlist | 0 (+15.3, flow's extraction after the repair) | 0 | +4.0 (flow's extraction) | 0 | 1 short (router), 0 after the repair of cc53d5f | 10,280 | [15](15-clock-slew.rst) |
+| dev1s1 | make signoff at e65dbd4 on dev1's build | ECO 1, hand-off views, sign-off run (FAIL: routing and lvs on the short), own checks stopped | - | 0 (+15.3, extracted, sign-off) | 0 | +4.0 (extracted, sign-off) | 0 | 1 short | 10,280 | [15](15-clock-slew.rst) |
+| dev1s2 | make signoff on dev1's build with the repair rerouting the signal net alone | repair, first window left the same short, stopped | - | - | - | - | 0 | 1 short | - | [15](15-clock-slew.rst) |
+| dev1s3 | make signoff at cc53d5f on dev1's build | repair again, ECO 1, hand-off views, sign-off run (FAIL: rebuilt, the views had moved), stopped | - | - | - | - | 0 | 0 (router) | - | [15](15-clock-slew.rst) |
+| dev1s4 | make signoff at cadb10a on dev1's build | ECO 1, hand-off views, whole sign-off run on ECO 1 (SIGNOFF PASS), own checks | 60,440 | 0 (+15.3, extracted, sign-off) | 0 | +4.0 (extracted, sign-off) | 0 | 0 (router), deck pass | 10,280 | [15](15-clock-slew.rst) |
+| dev1r | signoff run --release at 4fbeae5 on dev1's build | whole sign-off run with the release bars (SIGNOFF PASS) | 60,440 | 0 (+15.3, extracted, sign-off) | 0 | +4.0 (extracted, sign-off) | 0 | 0 (router), deck pass | 10,280 | [15](15-clock-slew.rst) |
