@@ -150,7 +150,7 @@ Closed:
   and `make picture-nets` write a run record's worst endpoints, its clock
   wires by layer and chosen trunk nets zoomed (`runs/13-release-1.2.rst`).
 - CI (`.ci/run`), green on a clean checkout with an empty HOME: 9 passed
-  and 0 failed in 23 minutes at commit 4fbeae5 (18 minutes at 78a50f1), with the function checks,
+  and 0 failed in 22 minutes at commit 35f295f and in 23 at 4fbeae5, with the function checks,
   the four-state run and the `powerup` run on ECO 1's sources.
 
 Open:
